@@ -1,0 +1,1869 @@
+// ============================================================================
+// pyxis_tr_tb.sv  Self-checking top-level testbench of Pyxis-TR
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module pyxis_tr_tb;
+
+  import pyxis_tr_tb_model_pkg::*;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic         clk          = 1'b0;
+  logic         rst_n        = 1'b1;
+  logic         fabric_clk   = 1'b0;
+  logic         fabric_rst_n = 1'b1;
+  logic         west_valid   = 1'b0;
+  logic [255:0] west_xi      = '0;
+  logic [255:0] west_xq      = '0;
+  logic [255:0] west_yi      = '0;
+  logic [255:0] west_yq      = '0;
+  logic         east_valid;
+  logic [255:0] east_xi;
+  logic [255:0] east_xq;
+  logic [255:0] east_yi;
+  logic [255:0] east_yq;
+  logic         east_slip;
+  logic [1:0]   east_slip_code;
+  logic         east_slot_start;
+  logic         slot_strobe  = 1'b0;
+  logic         slot_frame   = 1'b0;
+  logic         hsel         = 1'b0;
+  logic [11:0]  haddr        = '0;
+  logic [1:0]   htrans       = 2'b00;
+  logic         hwrite       = 1'b0;
+  logic [2:0]   hsize        = 3'b010;
+  logic [2:0]   hburst       = 3'b000;
+  logic [3:0]   hprot        = 4'b0011;
+  logic         hmastlock    = 1'b0;
+  logic         hready;
+  logic [31:0]  hwdata       = '0;
+  logic         hreadyout;
+  logic         hresp;
+  logic [31:0]  hrdata;
+  logic         scan_en      = 1'b0;
+  logic [19:0]  scan_in      = '0;
+  logic [19:0]  scan_out;
+
+  bit           hready_low   = 1'b0;
+
+  assign hready = hready_low ? 1'b0 : hreadyout;
+
+  pyxis_tr dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .fabric_clk      (fabric_clk),
+    .fabric_rst_n    (fabric_rst_n),
+    .west_valid      (west_valid),
+    .west_xi         (west_xi),
+    .west_xq         (west_xq),
+    .west_yi         (west_yi),
+    .west_yq         (west_yq),
+    .east_valid      (east_valid),
+    .east_xi         (east_xi),
+    .east_xq         (east_xq),
+    .east_yi         (east_yi),
+    .east_yq         (east_yq),
+    .east_slip       (east_slip),
+    .east_slip_code  (east_slip_code),
+    .east_slot_start (east_slot_start),
+    .slot_strobe     (slot_strobe),
+    .slot_frame      (slot_frame),
+    .hsel            (hsel),
+    .haddr           (haddr),
+    .htrans          (htrans),
+    .hwrite          (hwrite),
+    .hsize           (hsize),
+    .hburst          (hburst),
+    .hprot           (hprot),
+    .hmastlock       (hmastlock),
+    .hready          (hready),
+    .hwdata          (hwdata),
+    .hreadyout       (hreadyout),
+    .hresp           (hresp),
+    .hrdata          (hrdata),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // Run options and bookkeeping
+  // ==========================================================================
+
+  localparam real FABRIC_PERIOD_NS = 2.5;
+  localparam int  FABRIC_PERIOD_PS = 2500;
+  localparam real EDGE_MARGIN_NS   = 0.06;
+  localparam int  MAX_ERRORS       = 10;
+  localparam int  TRACE_LINES      = 16384;
+
+  localparam logic [11:0] ADDRESS_ID     = 12'h000;
+  localparam logic [11:0] ADDRESS_CTRL   = 12'h004;
+  localparam logic [11:0] ADDRESS_LOOP   = 12'h008;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h00c;
+  localparam logic [11:0] ADDRESS_LIVE   = 12'h010;
+
+  string        test_name    = "workload";
+  string        trace_name   = "model_trace";
+  int           seed         = 1;
+  real          period_ns    = 0.941;
+  int           clk_period_ps = 941;
+  int           clk_high_ps  = 470;
+  int           clk_low_ps   = 471;
+  real          clk_origin_ns = 1.0;
+  int           fabric_origin_ps = 1300;
+  real          fabric_next_rise = 0.0;
+  longint unsigned random_state = 64'h9e37_79b9_7f4a_7c15;
+
+  int           error_count  = 0;
+  int           cycle        = -1;
+  real          last_rise_time = 0.0;
+  bit           finished     = 1'b0;
+
+  pyxis_model   model;
+  bit           model_running = 1'b0;
+  bit           model_defined = 1'b0;
+  bit           reset_seen    = 1'b0;
+  int           model_notes   = 0;
+
+  function automatic string stream_name(int s);
+    case (s)
+      0: return "east_xi";
+      1: return "east_xq";
+      2: return "east_yi";
+      default: return "east_yq";
+    endcase
+  endfunction
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    report_figures();
+    $display("SUMMARY test=%s cycles=%0d slot_starts=%0d loads=%0d continues=%0d write_backs=%0d",
+             test_name, cycle, model.slot_starts, model.loads, model.continues, model.write_backs);
+    $display("SUMMARY slips=%0d/%0d/%0d/%0d strobe_errors=%0d errors_used=%0d freq_limits=%0d/%0d step_limits=%0d/%0d longest_elapsed=%0d",
+             model.slips[0], model.slips[1], model.slips[2], model.slips[3], model.strobe_errors,
+             model.errors_used, model.freq_at_high, model.freq_at_low, model.step_at_high,
+             model.step_at_low, model.longest_elapsed);
+    $display("SUMMARY transfers applied=%0d dropped=%0d uncertain=%0d (landed %0d) error_responses=%0d",
+             outcome_count[OUTCOME_APPLIED], outcome_count[OUTCOME_DROPPED],
+             outcome_count[OUTCOME_UNCERTAIN], cut_writes_landed, error_responses);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endtask
+
+  function automatic void fail(string message);
+    if (finished)
+      return;
+    error_count++;
+    $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  always @(posedge clk)
+    if (error_count >= MAX_ERRORS)
+      finish_run();
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // The fabric edges carry a deterministic jitter of up to 20 ps, so that the
+  // reset helpers can find every future edge.
+  function automatic longint fabric_rise_ps(longint index);
+    longint spread;
+    spread = ((index * 7919 + longint'(seed) * 104729) % 41) - 20;
+    return longint'(fabric_origin_ps) + index * FABRIC_PERIOD_PS + spread;
+  endfunction
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns) == 0)
+      period_ns = 0.941;
+    clk_period_ps = int'(period_ns * 1000.0);
+    clk_high_ps   = clk_period_ps / 2;
+    clk_low_ps    = clk_period_ps - clk_high_ps;
+    #(clk_origin_ns);
+    forever begin
+      clk = 1'b1;
+      #(clk_high_ps / 1000.0);
+      clk = 1'b0;
+      #(clk_low_ps / 1000.0);
+    end
+  end
+
+  initial begin
+    longint index;
+    if ($value$plusargs("seed=%d", seed) == 0)
+      seed = 1;
+    fabric_origin_ps = 1100 + ((seed * 377) % FABRIC_PERIOD_PS);
+    index = 0;
+    forever begin
+      #((fabric_rise_ps(index) - now_ps()) / 1000.0);
+      fabric_clk       = 1'b1;
+      fabric_next_rise = fabric_rise_ps(index + 1) / 1000.0;
+      #(FABRIC_PERIOD_NS / 2.0);
+      fabric_clk = 1'b0;
+      index++;
+    end
+  end
+
+  function automatic bit near_clk_rise(real time_ns);
+    longint offset;
+    offset = (longint'(time_ns * 1000.0) - longint'(clk_origin_ns * 1000.0)) % clk_period_ps;
+    if (offset < 0)
+      offset += clk_period_ps;
+    return offset < EDGE_MARGIN_NS * 1000.0 || offset > clk_period_ps - EDGE_MARGIN_NS * 1000.0;
+  endfunction
+
+  function automatic bit near_fabric_rise(real time_ns);
+    longint target;
+    longint index;
+    longint distance;
+    target = longint'(time_ns * 1000.0);
+    index  = (target - fabric_origin_ps) / FABRIC_PERIOD_PS;
+    for (longint i = index - 1; i <= index + 1; i++) begin
+      distance = target - fabric_rise_ps(i);
+      if (distance < 0)
+        distance = -distance;
+      if (distance < EDGE_MARGIN_NS * 1000.0)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  typedef struct {
+    real fall;
+    real rise;
+  } reset_interval_t;
+
+  reset_interval_t compute_resets [$];
+  reset_interval_t fabric_resets  [$];
+
+  // Both edges of rst_n are kept clear of every rising edge of both clocks,
+  // because rst_n also enters a reset synchronizer on fabric_clk.
+  function automatic bit reset_time_safe(real start, bit compute, real compute_ns,
+                                         bit fabric, real fabric_ns);
+    if (compute) begin
+      if (near_clk_rise(start) || near_clk_rise(start + compute_ns))
+        return 1'b0;
+      if (near_fabric_rise(start) || near_fabric_rise(start + compute_ns))
+        return 1'b0;
+    end
+    if (fabric)
+      if (near_fabric_rise(start) || near_fabric_rise(start + fabric_ns))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic pulse_reset(input bit compute, input real compute_ns,
+                             input bit fabric, input real fabric_ns);
+    real start;
+    real first_release;
+    start = $realtime + 0.011;
+    while (!reset_time_safe(start, compute, compute_ns, fabric, fabric_ns))
+      start += 0.013;
+    #(start - $realtime);
+    if (compute) begin
+      rst_n      = 1'b0;
+      reset_seen = 1'b1;
+      compute_resets.push_back('{fall: $realtime, rise: 1.0e9});
+    end
+    if (fabric) begin
+      fabric_rst_n = 1'b0;
+      fabric_resets.push_back('{fall: $realtime, rise: 1.0e9});
+    end
+    if (compute && fabric) begin
+      first_release = compute_ns < fabric_ns ? compute_ns : fabric_ns;
+      #(first_release);
+      if (compute_ns <= fabric_ns) begin
+        rst_n = 1'b1;
+        compute_resets[$].rise = $realtime;
+      end
+      if (fabric_ns <= compute_ns) begin
+        fabric_rst_n = 1'b1;
+        fabric_resets[$].rise = $realtime;
+      end
+      if (compute_ns != fabric_ns) begin
+        #((compute_ns > fabric_ns ? compute_ns : fabric_ns) - first_release);
+        if (compute_ns > fabric_ns) begin
+          rst_n = 1'b1;
+          compute_resets[$].rise = $realtime;
+        end else begin
+          fabric_rst_n = 1'b1;
+          fabric_resets[$].rise = $realtime;
+        end
+      end
+    end else if (compute) begin
+      #(compute_ns);
+      rst_n = 1'b1;
+      compute_resets[$].rise = $realtime;
+    end else begin
+      #(fabric_ns);
+      fabric_rst_n = 1'b1;
+      fabric_resets[$].rise = $realtime;
+    end
+  endtask
+
+  // Copy of the two-flop compute reset synchronizer, used only to step the model
+  logic reset_q1 = 1'b0;
+  logic reset_q2 = 1'b0;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      reset_q1 <= 1'b0;
+      reset_q2 <= 1'b0;
+    end else begin
+      reset_q1 <= 1'b1;
+      reset_q2 <= reset_q1;
+    end
+
+  // ==========================================================================
+  // Compute-domain stimulus state
+  // ==========================================================================
+
+  typedef struct {
+    int  spacing;
+    bit  frame;
+    bit  ignore_hold;
+    real after_time;
+  } strobe_request_t;
+
+  strobe_request_t strobe_plan [$];
+  int           strobe_timer   = 1000;
+  int           strobe_hold    = 0;
+  int           traffic_percent = 0;
+  int           data_mode      = 0;
+  int           symbol_carry [STREAMS] = '{0, 0, 0, 0};
+  bit           trace_active   = 1'b0;
+  int           trace_length   = 0;
+  int           trace_start    = 0;
+  logic [1027:0] trace_in  [TRACE_LINES];
+  logic [1031:0] trace_out [TRACE_LINES];
+
+  bit           drive_valid    = 1'b0;
+  block_t       drive_block;
+  bit           drive_strobe   = 1'b0;
+  bit           drive_frame    = 1'b0;
+
+  int           switch_slot    = 0;
+  int           frame_length   = 32;
+
+  // ==========================================================================
+  // Figures
+  // ==========================================================================
+
+  typedef struct {
+    bit     valid;
+    int     capture;
+    block_t data;
+  } block_record_t;
+
+  block_record_t block_ring [16];
+  int           latency_min       = 1000;
+  int           latency_max       = -1;
+  int           latency_measured  = 0;
+  int           accepted_strobes [$];
+  int           recall_max        = -1;
+  int           recall_measured   = 0;
+  bit           workload_window   = 1'b0;
+  int           workload_first    = -1;
+  int           workload_last     = -1;
+  int           workload_blocks   = 0;
+  int           slot_start_seen   = 0;
+  block_t       last_valid_east;
+  bit           last_valid_known  = 1'b0;
+
+  task automatic report_figures();
+    if (test_name == "workload" && workload_blocks > 0) begin
+      if (workload_blocks == workload_last - workload_first + 1)
+        $display("FIGURE samples_per_cycle %0d", BLOCK_SAMPLES);
+      else
+        $display("FIGURE samples_per_cycle %0.2f",
+                 real'(workload_blocks * BLOCK_SAMPLES) / real'(workload_last - workload_first + 1));
+    end
+    if (latency_measured > 0) begin
+      $display("FIGURE latency_cycles %0d", latency_max);
+      $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
+    end
+    if (recall_measured > 0)
+      $display("FIGURE recall_cycles %0d", recall_max);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // ==========================================================================
+  // Model stepping at the compute clock edge
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (model_running) begin
+      if (!reset_q2 && reset_seen)
+        model_defined = 1'b1;
+      model.step_edge(!reset_q2, drive_valid, drive_block, drive_strobe, drive_frame);
+      if (!reset_q2) begin
+        accepted_strobes.delete();
+        for (int s = 0; s < STREAMS; s++)
+          last_valid_east.stream[s] = '0;
+        last_valid_known = model_defined;
+      end
+      else if (model.recall_active && model.recall_age == 1)
+        accepted_strobes.push_back(cycle);
+      block_ring[(cycle + 16) % 16].valid   = model.block_valid && model_defined;
+      block_ring[(cycle + 16) % 16].capture = cycle;
+      block_ring[(cycle + 16) % 16].data    = model.block_result;
+    end
+    cycle++;
+    last_rise_time = $realtime;
+  end
+
+  // ==========================================================================
+  // Output checks, figures and stimulus at the falling edge of clk
+  // ==========================================================================
+
+  function automatic void check_outputs();
+    logic [255:0] seen [STREAMS];
+    seen[0] = east_xi;
+    seen[1] = east_xq;
+    seen[2] = east_yi;
+    seen[3] = east_yq;
+    if (east_valid !== model.east_valid)
+      fail($sformatf("east_valid expected %0b seen %0b", model.east_valid, east_valid));
+    if (east_slip !== model.east_slip || east_slip_code !== model.east_slip_code)
+      fail($sformatf("east_slip/east_slip_code expected %0b/%0d seen %0b/%0d",
+                     model.east_slip, model.east_slip_code, east_slip, east_slip_code));
+    if (east_slot_start !== model.east_slot_start)
+      fail($sformatf("east_slot_start expected %0b seen %0b", model.east_slot_start, east_slot_start));
+    for (int s = 0; s < STREAMS; s++)
+      if (seen[s] !== model.east_data.stream[s])
+        for (int k = 0; k < BLOCK_SAMPLES; k++)
+          if (seen[s][8*k +: 8] !== model.east_data.stream[s][8*k +: 8]) begin
+            fail($sformatf("%s sample %0d expected %0d seen %0d (phase %0d.%0d)",
+                           stream_name(s), k, $signed(model.east_data.stream[s][8*k +: 8]),
+                           $signed(seen[s][8*k +: 8]), model.phase >> 21, (model.phase >> 15) & 63));
+            break;
+          end
+  endfunction
+
+  // Port-level rules that hold whatever the model says
+  function automatic void check_port_rules();
+    logic [255:0] seen [STREAMS];
+    seen[0] = east_xi;
+    seen[1] = east_xq;
+    seen[2] = east_yi;
+    seen[3] = east_yq;
+    if (east_valid === 1'b1) begin
+      for (int s = 0; s < STREAMS; s++)
+        last_valid_east.stream[s] = seen[s];
+      last_valid_known = 1'b1;
+    end else begin
+      if (east_slip !== 1'b0 || east_slip_code !== 2'd0 || east_slot_start !== 1'b0)
+        fail("east_slip, east_slip_code or east_slot_start raised without east_valid");
+      if (last_valid_known)
+        for (int s = 0; s < STREAMS; s++)
+          if (seen[s] !== last_valid_east.stream[s]) begin
+            fail($sformatf("%s changed while east_valid is 0", stream_name(s)));
+            break;
+          end
+    end
+  endfunction
+
+  function automatic void measure_figures();
+    logic [255:0] seen [STREAMS];
+    int match_count;
+    int lag;
+    bit equal;
+    block_record_t record;
+    if (east_valid !== 1'b1)
+      return;
+    seen[0] = east_xi;
+    seen[1] = east_xq;
+    seen[2] = east_yi;
+    seen[3] = east_yq;
+
+    // West-to-east latency by search over the blocks captured earlier
+    match_count = 0;
+    lag     = 0;
+    for (int d = 1; d < 16; d++) begin
+      record = block_ring[(cycle - d + 16) % 16];
+      if (record.valid && record.capture == cycle - d) begin
+        equal = 1'b1;
+        for (int s = 0; s < STREAMS; s++)
+          if (seen[s] !== record.data.stream[s])
+            equal = 1'b0;
+        if (equal) begin
+          match_count++;
+          lag = d;
+        end
+      end
+    end
+    if (match_count == 1) begin
+      latency_measured++;
+      if (lag < latency_min) latency_min = lag;
+      if (lag > latency_max) latency_max = lag;
+    end
+
+    // Recall from the strobe capture edge to the east slot-start block
+    if (east_slot_start === 1'b1) begin
+      slot_start_seen++;
+      while (accepted_strobes.size() > 0 && accepted_strobes[0] < cycle - 20)
+        void'(accepted_strobes.pop_front());
+      if (accepted_strobes.size() == 0) begin
+        fail("east_slot_start without an accepted strobe");
+      end else begin
+        recall_measured++;
+        if (cycle - accepted_strobes[0] - 4 > recall_max)
+          recall_max = cycle - accepted_strobes[0] - 4;
+        void'(accepted_strobes.pop_front());
+      end
+    end
+
+    if (workload_window) begin
+      if (workload_first < 0)
+        workload_first = cycle;
+      workload_last = cycle;
+      workload_blocks++;
+    end
+  endfunction
+
+  function automatic void make_block(output block_t block);
+    int symbol [17];
+    int value;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (data_mode == 1) begin
+        symbol[0] = symbol_carry[s];
+        for (int k = 1; k < 17; k++)
+          symbol[k] = 64 * random_range(0, 3) - 96;
+        symbol_carry[s] = symbol[16];
+        for (int k = 0; k < 16; k++) begin
+          value = symbol[k] + random_range(-3, 3);
+          block.stream[s][16*k +: 8] = value[7:0];
+          value = (symbol[k] + symbol[k+1]) / 2 + random_range(-3, 3);
+          block.stream[s][16*k + 8 +: 8] = value[7:0];
+        end
+      end else if (data_mode == 2) begin
+        block.stream[s] = drive_block.stream[s];
+      end else begin
+        for (int k = 0; k < 8; k++)
+          block.stream[s][32*k +: 32] = random32();
+      end
+    end
+  endfunction
+
+  // Read data candidates: the register value in every compute cycle in which
+  // a waiting read could have been applied
+  bit           read_watch        = 1'b0;
+  logic [11:0]  read_watch_address = '0;
+  real          read_watch_time   = 0.0;
+  logic [31:0]  read_candidates [$];
+
+  always @(negedge clk) begin
+    logic [31:0] value;
+    bit strobe_now;
+    bit frame_now;
+    block_t block;
+
+    // Outputs of this cycle
+    if (model_running && model_defined && !trace_active)
+      check_outputs();
+    if (model_running && model_defined)
+      check_port_rules();
+    if (model_running && model_defined && !trace_active)
+      measure_figures();
+    if (model_running && model.model_errors > model_notes) begin
+      fail("reference model reports an inconsistency");
+      model_notes = model.model_errors;
+    end
+
+    if (read_watch && last_rise_time > read_watch_time && !model.in_recall_window()) begin
+      value = model.read(read_watch_address);
+      if (read_candidates.size() == 0 || read_candidates[$] != value)
+        read_candidates.push_back(value);
+    end
+
+    // Inputs of this cycle
+    strobe_now = 1'b0;
+    frame_now  = 1'b0;
+    if (trace_active) begin
+      if (cycle - trace_start < trace_length) begin
+        {rst_n, west_valid, slot_strobe, slot_frame, west_yq, west_yi, west_xq, west_xi}
+          = trace_in[cycle - trace_start];
+        if (!rst_n)
+          reset_seen = 1'b1;
+        fabric_rst_n = rst_n;
+        drive_valid  = west_valid;
+        drive_block.stream[0] = west_xi;
+        drive_block.stream[1] = west_xq;
+        drive_block.stream[2] = west_yi;
+        drive_block.stream[3] = west_yq;
+        drive_strobe = slot_strobe;
+        drive_frame  = slot_frame;
+      end
+    end else begin
+      if (strobe_timer < 1000)
+        strobe_timer++;
+      if (strobe_plan.size() > 0 && strobe_timer >= strobe_plan[0].spacing
+          && (strobe_hold == 0 || strobe_plan[0].ignore_hold)
+          && ($realtime + clk_low_ps / 1000.0 > strobe_plan[0].after_time + EDGE_MARGIN_NS)) begin
+        strobe_now   = 1'b1;
+        frame_now    = strobe_plan[0].frame;
+        strobe_timer = 0;
+        void'(strobe_plan.pop_front());
+      end
+      make_block(block);
+      drive_block  = block;
+      drive_valid  = random_range(0, 99) < traffic_percent;
+      drive_strobe = strobe_now;
+      drive_frame  = frame_now;
+      west_valid   = drive_valid;
+      west_xi      = block.stream[0];
+      west_xq      = block.stream[1];
+      west_yi      = block.stream[2];
+      west_yq      = block.stream[3];
+      slot_strobe  = strobe_now;
+      slot_frame   = frame_now;
+    end
+  end
+
+  // ==========================================================================
+  // Trace replay check
+  // ==========================================================================
+
+  int trace_checked  = 0;
+  int trace_disagree = 0;
+
+  always @(negedge clk) begin
+    logic [1031:0] expected;
+    logic [1031:0] seen;
+    logic [1031:0] predicted;
+    int line;
+    if (trace_active) begin
+      line = cycle - trace_start;
+      if (line >= 0 && line < trace_length) begin
+        expected = trace_out[line];
+        seen = {1'b1, 2'b00, east_valid, east_slip, east_slip_code, east_slot_start,
+                east_yq, east_yi, east_xq, east_xi};
+        if (expected[1031]) begin
+          trace_checked++;
+          if (seen[1030:0] !== expected[1030:0])
+            fail($sformatf("trace line %0d: expected valid/slip/code/start %0b/%0b/%0d/%0b, seen %0b/%0b/%0d/%0b, data %s",
+                           line, expected[1028], expected[1027], expected[1026:1025], expected[1024],
+                           seen[1028], seen[1027], seen[1026:1025], seen[1024],
+                           seen[1023:0] === expected[1023:0] ? "equal" : "differs"));
+          if (model_defined) begin
+            predicted = {1'b1, 2'b00, model.east_valid, model.east_slip, model.east_slip_code,
+                         model.east_slot_start, model.east_data.stream[3], model.east_data.stream[2],
+                         model.east_data.stream[1], model.east_data.stream[0]};
+            if (predicted[1030:0] !== expected[1030:0]) begin
+              trace_disagree++;
+              if (trace_disagree <= 3)
+                $display("NOTE trace line %0d: the bench reference model differs from the trace", line);
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+
+  typedef struct {
+    bit          error;
+    logic [31:0] rdata;
+    int          waits;
+    real         address_time;
+    real         done_time;
+    int          counter_address;
+    int          counter_done;
+  } transfer_t;
+
+  bit bus_busy        = 1'b0;
+  bit strobe_at_address = 1'b0;
+  bit strobe_at_address_frame = 1'b0;
+
+  function automatic void idle_bus();
+    hsel      = random_range(0, 3) == 0;
+    htrans    = 2'b00;
+    haddr     = 12'(random32());
+    hwrite    = random32() % 2;
+    hsize     = 3'b010;
+    hburst    = 3'(random32());
+    hprot     = 4'(random32());
+    hmastlock = 1'b0;
+  endfunction
+
+  task automatic ahb_transfer(input bit write, input logic [11:0] address,
+                              input logic [31:0] data, input logic [2:0] size,
+                              input bit back_to_back, output transfer_t result);
+    bit error_first;
+    if (!back_to_back)
+      @(negedge fabric_clk);
+
+    // Address phase
+    hsel      = 1'b1;
+    haddr     = address;
+    htrans    = 2'b10;
+    hwrite    = write;
+    hsize     = size;
+    hburst    = 3'(random32());
+    hprot     = 4'(random32());
+    hmastlock = random32() % 8 == 0;
+    bus_busy               = 1'b1;
+    result.address_time    = fabric_next_rise;
+    result.counter_address = model.counter;
+    if (strobe_at_address) begin
+      strobe_plan.push_back('{spacing: 1, frame: strobe_at_address_frame, ignore_hold: 1'b1,
+                              after_time: fabric_next_rise});
+      strobe_at_address = 1'b0;
+    end
+    if (!write) begin
+      read_candidates.delete();
+      read_watch_address = address;
+      read_watch_time    = fabric_next_rise;
+      read_watch         = 1'b1;
+    end
+
+    // Data phase
+    @(negedge fabric_clk);
+    idle_bus();
+    hwdata = write ? data : random32();
+    result.waits = 0;
+    error_first  = 1'b0;
+    while (hreadyout !== 1'b1) begin
+      if (hresp === 1'b1)
+        error_first = 1'b1;
+      else if (error_first)
+        fail("hresp dropped between the two ERROR cycles");
+      result.waits++;
+      if (result.waits > 400) begin
+        fail($sformatf("AHB transfer to 0x%03h never completed", address));
+        break;
+      end
+      @(negedge fabric_clk);
+    end
+    if (hresp === 1'b1 && !error_first)
+      fail("ERROR response without its first cycle");
+    if (hresp !== 1'b1 && error_first)
+      fail("first ERROR cycle not followed by the second");
+    result.error        = hresp === 1'b1;
+    result.rdata        = hrdata;
+    result.done_time    = fabric_next_rise;
+    result.counter_done = model.counter;
+    read_watch = 1'b0;
+    bus_busy   = 1'b0;
+  endtask
+
+  // Monitor: OKAY with no wait outside a data phase, and while in fabric reset
+  bit fabric_reset_at_rise = 1'b0;
+  bit data_phase           = 1'b0;
+
+  always @(posedge fabric_clk) begin
+    fabric_reset_at_rise <= !fabric_rst_n;
+    data_phase           <= bus_busy;
+  end
+
+  always @(negedge fabric_clk) begin
+    if (fabric_reset_at_rise && !fabric_rst_n && (hreadyout !== 1'b1 || hresp !== 1'b0))
+      fail("hreadyout/hresp not 1/0 while the fabric domain is in reset");
+    if (!data_phase && fabric_rst_n && (hreadyout !== 1'b1 || hresp !== 1'b0))
+      fail("hreadyout/hresp not 1/0 outside a data phase");
+  end
+
+  // ==========================================================================
+  // Register access with the expected outcome
+  // ==========================================================================
+
+  localparam int OUTCOME_APPLIED   = 0;
+  localparam int OUTCOME_DROPPED   = 1;
+  localparam int OUTCOME_UNCERTAIN = 2;
+
+  int outcome_count [3] = '{0, 0, 0};
+  int error_responses   = 0;
+  int cut_writes_landed = 0;
+
+  function automatic bit legal_size(logic [11:0] address, logic [2:0] size);
+    return size == 3'b010 && address[1:0] == 2'b00;
+  endfunction
+
+  // Classify a transfer against the reset intervals logged so far
+  task automatic judge_transfer(input bit write, input logic [11:0] address,
+                                input logic [31:0] data, input logic [2:0] size,
+                                input transfer_t t, input bit check_read,
+                                output int outcome);
+    real shadow;
+    bit  fabric_at_address;
+    bit  fabric_during;
+    bit  fabric_shadow;
+    bit  compute_at_address;
+    bit  compute_during;
+    bit  compute_shadow;
+    bit  compute_late;
+    bit  found;
+    shadow = 3.0 * FABRIC_PERIOD_NS + 0.1;
+    fabric_at_address  = 1'b0;
+    fabric_during      = 1'b0;
+    fabric_shadow      = 1'b0;
+    compute_at_address = 1'b0;
+    compute_during     = 1'b0;
+    compute_shadow     = 1'b0;
+    compute_late       = 1'b0;
+    foreach (fabric_resets[i]) begin
+      if (fabric_resets[i].fall < t.address_time && fabric_resets[i].rise > t.address_time)
+        fabric_at_address = 1'b1;
+      if (fabric_resets[i].fall > t.address_time && fabric_resets[i].fall < t.done_time)
+        fabric_during = 1'b1;
+      if (fabric_resets[i].rise <= t.address_time && t.address_time < fabric_resets[i].rise + shadow)
+        fabric_shadow = 1'b1;
+    end
+    foreach (compute_resets[i]) begin
+      if (compute_resets[i].fall < t.address_time && compute_resets[i].rise > t.address_time)
+        compute_at_address = 1'b1;
+      if (compute_resets[i].fall > t.address_time && compute_resets[i].fall < t.done_time) begin
+        compute_during = 1'b1;
+        if (compute_resets[i].fall > t.done_time - 2.0 * FABRIC_PERIOD_NS - 0.1)
+          compute_late = 1'b1;
+      end
+      if (compute_resets[i].rise <= t.address_time && t.address_time < compute_resets[i].rise + shadow)
+        compute_shadow = 1'b1;
+    end
+
+    outcome = OUTCOME_DROPPED;
+    if (t.error)
+      error_responses++;
+    if (fabric_at_address) begin
+      if (t.error || t.waits != 0)
+        fail($sformatf("transfer to 0x%03h in fabric reset was not a zero-wait OKAY", address));
+    end else if (fabric_during) begin
+      outcome = (t.waits == 0 && !t.error) ? OUTCOME_DROPPED : OUTCOME_UNCERTAIN;
+    end else if (fabric_shadow && t.waits == 0 && !t.error) begin
+      outcome = OUTCOME_DROPPED;
+    end else if (compute_at_address) begin
+      if (!t.error)
+        fail($sformatf("transfer to 0x%03h during compute reset not answered with ERROR", address));
+    end else if (compute_during) begin
+      if (!t.error && !compute_late)
+        fail($sformatf("transfer to 0x%03h met a compute reset and was not answered with ERROR", address));
+    end else if (compute_shadow && t.error) begin
+      outcome = OUTCOME_DROPPED;
+    end else begin
+      found = 1'b0;
+      if (t.error != !legal_size(address, size))
+        fail($sformatf("transfer to 0x%03h size %0d: response %s, expected %s", address, size,
+                       t.error ? "ERROR" : "OKAY", legal_size(address, size) ? "OKAY" : "ERROR"));
+      else if (!t.error && t.waits == 0)
+        fail($sformatf("transfer to 0x%03h completed with no wait state, so it was not taken", address));
+      else if (!t.error) begin
+        outcome = OUTCOME_APPLIED;
+        if (write) begin
+          model.write(address, data);
+        end else if (check_read) begin
+          foreach (read_candidates[i])
+            if (read_candidates[i] == t.rdata)
+              found = 1'b1;
+          if (!found)
+            fail($sformatf("read of 0x%03h returned 0x%08h, expected %s", address, t.rdata,
+                           read_candidates.size() > 0 ? $sformatf("0x%08h", read_candidates[$])
+                                                      : "no compute cycle"));
+        end
+      end
+    end
+    outcome_count[outcome]++;
+  endtask
+
+  // ==========================================================================
+  // Transfer executor
+  // ==========================================================================
+
+  // Every access runs through this one process, so that the transfer and its
+  // judgement exist once in the compiled bench.
+
+  localparam int KIND_WRITE   = 0;
+  localparam int KIND_READ    = 1;
+  localparam int KIND_ENTRY   = 2;
+  localparam int KIND_STAMP   = 3;
+  localparam int KIND_RESOLVE = 4;
+
+  typedef struct {
+    int          kind;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] previous_word;
+    logic [2:0]  size;
+    bit          back_to_back;
+    bit          check;
+    bit          hold;
+    int          counter_low;
+    int          counter_high;
+  } request_t;
+
+  request_t    request_queue [$];
+  int          requests_issued    = 0;
+  int          requests_done      = 0;
+  transfer_t   completed_transfer;
+  int          completed_outcome  = OUTCOME_DROPPED;
+  logic [31:0] completed_rdata    = '0;
+
+  function automatic logic [11:0] schedule_address(int slot);
+    return 12'h100 + 12'(4 * slot);
+  endfunction
+
+  function automatic logic [11:0] entry_address(int source);
+    return 12'h200 + 12'(8 * source);
+  endfunction
+
+  function automatic logic [11:0] stamp_address(int source);
+    return 12'h204 + 12'(8 * source);
+  endfunction
+
+  function automatic logic [31:0] entry_word(int phase_value, int freq_value);
+    return {2'b00, 14'(freq_value), 6'b0, 10'(phase_value)};
+  endfunction
+
+  // The stamp of a software write tells the cycle in which it was applied
+  function automatic void check_stamp(int source, logic [31:0] stamp, int counter_low,
+                                      int counter_high);
+    int low_distance;
+    int high_distance;
+    low_distance  = (int'(stamp) - counter_low) & PHASE_MASK;
+    high_distance = (counter_high - int'(stamp)) & PHASE_MASK;
+    if (stamp[31:25] != 0 || low_distance == 0 || low_distance > 100000 || high_distance > 100000)
+      fail($sformatf("STAMP[%0d] = %0d outside the write's cycles %0d to %0d", source, stamp,
+                     counter_low, counter_high));
+    else if (model.recall_window_owner(int'(stamp)) >= 0)
+      fail($sformatf("write to ENTRY[%0d] applied at counter %0d, inside the recall window of the strobe accepted at counter %0d",
+                     source, stamp, model.recall_window_owner(int'(stamp))));
+    model.resolve_stamp(source, int'(stamp));
+  endfunction
+
+  initial begin
+    request_t  request;
+    transfer_t t;
+    int        outcome;
+    int        step;
+    int        source;
+    bit        done;
+    bit        write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [2:0]  size;
+    bit        check;
+    forever begin
+      wait (request_queue.size() > 0);
+      request = request_queue.pop_front();
+      source  = (request.address - 12'h200) >> 3;
+      if (request.hold)
+        strobe_hold++;
+      step = 0;
+      done = 1'b0;
+      while (!done) begin
+
+        // Transfer of this step
+        write   = 1'b0;
+        address = request.address;
+        data    = request.data;
+        size    = step == 0 ? request.size : 3'b010;
+        check   = 1'b0;
+        case (request.kind)
+          KIND_WRITE: write = 1'b1;
+          KIND_READ:  check = request.check;
+          KIND_ENTRY: begin
+            write   = step == 0;
+            address = step == 0 ? request.address : stamp_address(source);
+          end
+          KIND_STAMP: address = stamp_address(source);
+          default:    address = step == 0 ? request.address : stamp_address(source);
+        endcase
+        ahb_transfer(write, address, data, size, step == 0 && request.back_to_back, t);
+        judge_transfer(write, address, data, size, t, check, outcome);
+        if (step == 0) begin
+          completed_transfer = t;
+          completed_outcome  = outcome;
+          completed_rdata    = t.rdata;
+        end
+
+        // Follow-up
+        done = 1'b1;
+        if ((request.kind != KIND_WRITE && request.kind != KIND_READ) && !write
+            && outcome != OUTCOME_APPLIED)
+          fail($sformatf("read of 0x%03h for a stamp or a cut write was not taken", address));
+        case (request.kind)
+          KIND_ENTRY:
+            if (step == 0 && outcome == OUTCOME_APPLIED)
+              done = 1'b0;
+            else if (step == 1)
+              check_stamp(source, t.rdata, completed_transfer.counter_address,
+                          completed_transfer.counter_done);
+          KIND_STAMP:
+            check_stamp(source, t.rdata, request.counter_low, request.counter_high);
+          KIND_RESOLVE:
+            if (step == 0) begin
+              if (t.rdata == request.data) begin
+                cut_writes_landed++;
+                model.write(request.address, request.data);
+                request.counter_high = model.counter;
+                done = 1'b0;
+              end else if (t.rdata != request.previous_word) begin
+                fail($sformatf("ENTRY[%0d] = 0x%08h after a cut write, neither 0x%08h nor 0x%08h",
+                               source, t.rdata, request.previous_word, request.data));
+              end
+            end else begin
+              check_stamp(source, t.rdata, request.counter_low, request.counter_high);
+            end
+          default: ;
+        endcase
+        step++;
+      end
+      if (request.hold)
+        strobe_hold--;
+      requests_done++;
+    end
+  end
+
+  task automatic bus_request(input int kind, input logic [11:0] address,
+                             input logic [31:0] data, input logic [2:0] size,
+                             input bit back_to_back, input bit check, input bit hold,
+                             input logic [31:0] previous_word = '0,
+                             input int counter_low = 0, input int counter_high = 0);
+    int ticket;
+    ticket = requests_issued;
+    requests_issued++;
+    request_queue.push_back('{kind: kind, address: address, data: data,
+                              previous_word: previous_word, size: size,
+                              back_to_back: back_to_back, check: check, hold: hold,
+                              counter_low: counter_low, counter_high: counter_high});
+    wait (requests_done > ticket);
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data,
+                           output transfer_t t, output int outcome,
+                           input logic [2:0] size = 3'b010, input bit back_to_back = 1'b0);
+    bus_request(KIND_WRITE, address, data, size, back_to_back, 1'b0, 1'b0);
+    t       = completed_transfer;
+    outcome = completed_outcome;
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data,
+                          input bit check = 1'b1, input logic [2:0] size = 3'b010,
+                          input bit back_to_back = 1'b0);
+    bus_request(KIND_READ, address, 32'b0, size, back_to_back, check, 1'b0);
+    data = completed_rdata;
+  endtask
+
+  task automatic write(input logic [11:0] address, input logic [31:0] data);
+    bus_request(KIND_WRITE, address, data, 3'b010, 1'b0, 1'b0, 1'b1);
+  endtask
+
+  task automatic read(input logic [11:0] address);
+    bus_request(KIND_READ, address, 32'b0, 3'b010, 1'b0, 1'b1, 1'b0);
+  endtask
+
+  task automatic write_entry_word(input int source, input logic [31:0] word);
+    bus_request(KIND_ENTRY, entry_address(source), word, 3'b010, 1'b0, 1'b0, 1'b1);
+  endtask
+
+  task automatic write_entry(input int source, input int phase_value, input int freq_value);
+    write_entry_word(source, entry_word(phase_value, freq_value));
+  endtask
+
+  task automatic write_schedule(input int slot, input int source);
+    write(schedule_address(slot), 32'(source));
+  endtask
+
+  // After a write cut by a reset: read the stamp of an applied write, or find
+  // out whether an uncertain one landed whole
+  task automatic settle_cut_write(input int source, input logic [31:0] previous_word,
+                                  input logic [31:0] written, input transfer_t t,
+                                  input int outcome);
+    if (outcome == OUTCOME_UNCERTAIN)
+      bus_request(KIND_RESOLVE, entry_address(source), written, 3'b010, 1'b0, 1'b0, 1'b0,
+                  previous_word, t.counter_address, 0);
+    else if (outcome == OUTCOME_APPLIED)
+      bus_request(KIND_STAMP, entry_address(source), 32'b0, 3'b010, 1'b0, 1'b0, 1'b0,
+                  32'b0, t.counter_address, t.counter_done);
+  endtask
+
+  // ==========================================================================
+  // Slot helpers
+  // ==========================================================================
+
+  task automatic cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic queue_slot(input int spacing);
+    strobe_plan.push_back('{spacing: spacing, frame: switch_slot == 0, ignore_hold: 1'b0,
+                            after_time: 0.0});
+    switch_slot = (switch_slot + 1) % frame_length;
+  endtask
+
+  task automatic wait_strobes();
+    wait (strobe_plan.size() == 0);
+    @(negedge clk);
+  endtask
+
+  task automatic run_slots(input int count, input int shortest, input int longest);
+    int spacing;
+    for (int i = 0; i < count; i++) begin
+      spacing = random_range(shortest, longest);
+      queue_slot(spacing);
+      wait_strobes();
+    end
+    cycles(spacing);
+  endtask
+
+  // Strobe placed at the first clk edge after the address phase of the next transfer
+  task automatic strobe_with_next_transfer();
+    strobe_at_address       = 1'b1;
+    strobe_at_address_frame = switch_slot == 0;
+    switch_slot = (switch_slot + 1) % frame_length;
+  endtask
+
+  task automatic start_with_reset();
+    model_running = 1'b1;
+    idle_bus();
+    cycles(3);
+    pulse_reset(1'b1, 20.0, 1'b1, 30.0);
+    cycles(6);
+  endtask
+
+  task automatic expect_count(input string what, input int value, input int minimum);
+    if (value < minimum)
+      fail($sformatf("scenario reached %s %0d times, at least %0d needed", what, value, minimum));
+  endtask
+
+  // Accesses back to back from the first fabric cycle after a reset ends:
+  // writes of schedule slots that no frame reaches, each read back at once
+  task automatic access_after_reset(input bit compute);
+    transfer_t t;
+    int outcome;
+    logic [31:0] value;
+    int applied;
+    applied = 0;
+    strobe_hold++;
+    for (int i = 0; i < 8; i++) begin
+      reg_write(schedule_address(24 + i), 32'(random_range(0, 31)), t, outcome, 3'b010, i > 0);
+      if (outcome == OUTCOME_APPLIED)
+        applied++;
+      reg_read(schedule_address(24 + i), value, 1'b1, 3'b010, 1'b1);
+    end
+    strobe_hold--;
+    if (applied == 0)
+      fail($sformatf("no access accepted within 8 transfers after the %s reset",
+                     compute ? "compute" : "fabric"));
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // Sustained traffic over many slot changes, with the figures
+  task automatic test_workload();
+    start_with_reset();
+    frame_length = 20;
+    for (int slot = 0; slot < 20; slot++)
+      write_schedule(slot, slot == 5 ? 7 : random_range(0, 11));
+    for (int i = 0; i < 12; i++)
+      write_entry(i, random_range(0, 1023), random_range(-2500, 2500));
+    data_mode       = 1;
+    traffic_percent = 100;
+    cycles(20);
+    workload_window = 1'b1;
+    for (int i = 0; i < 44; i++) begin
+      queue_slot(random_range(48, 110));
+      wait_strobes();
+      cycles(random_range(10, 30));
+      case (i % 4)
+        0: read(ADDRESS_LIVE);
+        1: read(ADDRESS_STATUS);
+        2: read(entry_address(random_range(0, 11)));
+        default: read(stamp_address(random_range(0, 11)));
+      endcase
+    end
+    cycles(100);
+    workload_window = 1'b0;
+    traffic_percent = 0;
+    cycles(10);
+    expect_count("slot starts", model.slot_starts, 40);
+    expect_count("loads", model.loads, 16);
+    expect_count("write-backs", model.write_backs, 16);
+  endtask
+
+  // Replay of the model trace
+  task automatic test_trace();
+    int in_file;
+    int out_file;
+    string in_path;
+    string out_path;
+    if ($value$plusargs("trace=%s", trace_name) == 0)
+      trace_name = "model_trace";
+    in_path  = {"tests/cases/", trace_name, "_in.hex"};
+    out_path = {"tests/cases/", trace_name, "_out.hex"};
+    in_file  = $fopen(in_path, "r");
+    out_file = $fopen(out_path, "r");
+    if (in_file == 0 || out_file == 0) begin
+      fail($sformatf("trace files %s and %s are missing; model/make_trace.py generates them",
+                     in_path, out_path));
+      return;
+    end
+    $fclose(in_file);
+    $fclose(out_file);
+    for (int i = 0; i < TRACE_LINES; i++) begin
+      trace_in[i]  = '1;
+      trace_out[i] = '1;
+    end
+    $readmemh(in_path, trace_in);
+    $readmemh(out_path, trace_out);
+    trace_length = 0;
+    while (trace_length < TRACE_LINES && trace_out[trace_length][1030:1029] == 2'b00)
+      trace_length++;
+    if (trace_length == 0 || trace_in[trace_length-1] === '1 || trace_length == TRACE_LINES)
+      fail($sformatf("trace files do not hold matching line counts (%0d output lines)", trace_length));
+    model_running = 1'b1;
+    rst_n         = 1'b0;
+    fabric_rst_n  = 1'b0;
+    reset_seen    = 1'b1;
+    trace_start   = cycle + 1;
+    trace_active  = 1'b1;
+    cycles(trace_length + 2);
+    trace_active = 1'b0;
+    if (trace_checked < trace_length / 2)
+      fail($sformatf("only %0d of %0d trace lines carry the check bit", trace_checked, trace_length));
+    $display("trace %s: %0d lines, %0d checked, reference model differs on %0d",
+             trace_name, trace_length, trace_checked, trace_disagree);
+  endtask
+
+  // Compute reset alone: in mid-traffic, at minimum length during a write,
+  // the pointer following slot_frame again, and accesses right after
+  task automatic test_reset_compute();
+    transfer_t t;
+    int outcome;
+    start_with_reset();
+    frame_length = 8;
+    for (int slot = 0; slot < 8; slot++)
+      write_schedule(slot, (5 * slot + 3) % 32);
+    for (int slot = 0; slot < 8; slot++)
+      write_entry((5 * slot + 3) % 32, random_range(0, 1023), random_range(-3000, 3000));
+    data_mode       = 1;
+    traffic_percent = 100;
+    run_slots(12, 40, 80);
+
+    // Reset in slot 4 with a read waiting and the switch still running
+    queue_slot(60);
+    queue_slot(60);
+    fork
+      begin
+        cycles(30);
+        fork
+          read(ADDRESS_LIVE);
+          begin
+            #(3.0);
+            pulse_reset(1'b1, 10.0, 1'b0, 0.0);
+          end
+        join
+        access_after_reset(1'b1);
+      end
+      wait_strobes();
+    join
+
+    // Preload before the first strobe after reset; the switch is at slot 6
+    for (int slot = 0; slot < 8; slot++)
+      write_schedule(slot, (7 * slot + 11) % 32);
+    for (int slot = 0; slot < 8; slot++)
+      write_entry((7 * slot + 11) % 32, random_range(0, 1023), random_range(-3000, 3000));
+    read(ADDRESS_STATUS);
+    run_slots(2, 40, 60);
+    for (int slot = 0; slot < 8; slot++)
+      read(entry_address((7 * slot + 11) % 32));
+    run_slots(12, 40, 80);
+    read(ADDRESS_STATUS);
+    if (model.current_source != model.schedule[switch_slot == 0 ? frame_length - 1 : switch_slot - 1])
+      fail("current source does not follow the switch after the frame marker");
+    for (int slot = 0; slot < 8; slot++)
+      read(entry_address((7 * slot + 11) % 32));
+
+    // Minimum-length compute reset in each phase of a write handshake
+    for (int k = 0; k < 16; k++) begin
+      fork
+        begin
+          strobe_hold++;
+          reg_write(entry_address(k), entry_word(100 + k, 50 * k - 400), t, outcome);
+          strobe_hold--;
+        end
+        begin
+          @(negedge fabric_clk);
+          #(1.25 + 0.61 * k);
+          pulse_reset(1'b1, 10.0, 1'b0, 0.0);
+        end
+      join
+      access_after_reset(1'b1);
+      read(entry_address(k));
+      read(stamp_address(k));
+    end
+    run_slots(10, 40, 80);
+    expect_count("slot starts", model.slot_starts, 20);
+  endtask
+
+  // Fabric reset alone: compute keeps running, a cut write lands whole or not
+  task automatic test_reset_fabric();
+    transfer_t t;
+    int outcome;
+    logic [31:0] previous_word;
+    logic [31:0] written;
+    int source;
+    start_with_reset();
+    frame_length = 8;
+    for (int slot = 0; slot < 8; slot++)
+      write_schedule(slot, (3 * slot + 1) % 32);
+    for (int slot = 0; slot < 8; slot++)
+      write_entry((3 * slot + 1) % 32, random_range(0, 1023), random_range(-3000, 3000));
+    data_mode       = 1;
+    traffic_percent = 100;
+    run_slots(10, 40, 80);
+
+    // Reset in mid-traffic while the switch keeps stepping
+    fork
+      run_slots(6, 40, 70);
+      begin
+        cycles(25);
+        pulse_reset(1'b0, 0.0, 1'b1, 20.0);
+        access_after_reset(1'b0);
+      end
+    join
+
+    // A write during the reset is not taken
+    fork
+      pulse_reset(1'b0, 0.0, 1'b1, 20.0);
+      begin
+        #(6.0);
+        strobe_hold++;
+        reg_write(schedule_address(2), 32'd30, t, outcome);
+        strobe_hold--;
+      end
+    join
+    cycles(10);
+    read(schedule_address(2));
+
+    // Minimum-length fabric reset in each phase of a write handshake
+    for (int k = 0; k < 20; k++) begin
+      source  = 16 + (k % 8);
+      previous_word  = model.read(entry_address(source));
+      written = entry_word(random_range(0, 1023), random_range(-4000, 4000));
+      if (written == previous_word)
+        written ^= 32'h1;
+      strobe_hold++;
+      fork
+        reg_write(entry_address(source), written, t, outcome);
+        begin
+          @(negedge fabric_clk);
+          #(1.25 + 0.61 * k);
+          pulse_reset(1'b0, 0.0, 1'b1, 20.0);
+        end
+      join
+      repeat (4) @(negedge fabric_clk);
+      settle_cut_write(source, previous_word, written, t, outcome);
+      strobe_hold--;
+      read(entry_address(source));
+    end
+
+    // The same with the write held over a recall window, the longest time
+    // a request can wait in the compute domain
+    for (int k = 0; k < 16; k++) begin
+      source        = 24 + (k % 8);
+      previous_word = model.read(entry_address(source));
+      written       = entry_word(random_range(0, 1023), random_range(-4000, 4000));
+      if (written == previous_word)
+        written ^= 32'h1;
+      cycles(12);
+      strobe_hold++;
+      strobe_with_next_transfer();
+      fork
+        reg_write(entry_address(source), written, t, outcome);
+        begin
+          @(negedge fabric_clk);
+          #(1.25 + 0.61 * k);
+          pulse_reset(1'b0, 0.0, 1'b1, 20.0);
+        end
+      join
+      repeat (4) @(negedge fabric_clk);
+      settle_cut_write(source, previous_word, written, t, outcome);
+      strobe_hold--;
+      read(entry_address(source));
+    end
+    run_slots(10, 40, 80);
+    for (int i = 0; i < 16; i++)
+      read(entry_address(16 + i));
+  endtask
+
+  // Both resets from a random start, at minimum length, together and in
+  // each phase of a write handshake
+  task automatic test_reset_both();
+    transfer_t t;
+    int outcome;
+    model_running = 1'b1;
+    idle_bus();
+    data_mode       = 0;
+    traffic_percent = 50;
+    cycles(4);
+    traffic_percent = 0;
+    pulse_reset(1'b1, 10.0, 1'b1, 20.0);
+    cycles(30);
+    read(ADDRESS_ID);
+    read(ADDRESS_CTRL);
+    read(ADDRESS_LOOP);
+    read(ADDRESS_STATUS);
+    read(ADDRESS_LIVE);
+    read(schedule_address(31));
+    read(entry_address(31));
+    read(stamp_address(31));
+
+    frame_length = 4;
+    traffic_percent = 100;
+    data_mode = 1;
+    write_entry(0, 300, 1200);
+    write_entry(2, 700, -900);
+    run_slots(8, 30, 60);
+
+    // Both in mid-traffic
+    fork
+      run_slots(3, 30, 40);
+      begin
+        cycles(20);
+        pulse_reset(1'b1, 10.0, 1'b1, 20.0);
+        access_after_reset(1'b1);
+      end
+    join
+    run_slots(8, 30, 60);
+
+    for (int k = 0; k < 16; k++) begin
+      strobe_hold++;
+      fork
+        reg_write(entry_address(5), entry_word(200 + k, 100 * k - 800), t, outcome);
+        begin
+          @(negedge fabric_clk);
+          #(1.25 + 0.61 * k);
+          pulse_reset(1'b1, 10.0, 1'b1, 20.0);
+        end
+      join
+      strobe_hold--;
+      access_after_reset(1'b1);
+      read(entry_address(5));
+      read(stamp_address(5));
+    end
+    run_slots(6, 30, 60);
+  endtask
+
+  // Both range ends from large recalled frequencies, then the loop driven
+  // into frequency saturation
+  task automatic test_range();
+    start_with_reset();
+    frame_length = 3;
+    write(ADDRESS_LOOP, {8'd0, 3'b0, 5'd18, 3'b0, 5'd10});
+    write_schedule(0, 1);
+    write_schedule(1, 2);
+    write_schedule(2, 3);
+    write_entry(1, 1000, 8191);
+    write_entry(2, 24, -8191);
+    write_entry(3, 512, 4000);
+    data_mode       = 1;
+    traffic_percent = 100;
+    queue_slot(1);
+    wait_strobes();
+    cycles(3000);
+    queue_slot(1);
+    wait_strobes();
+    cycles(3200);
+    expect_count("range end code 3 (symbol repeated)", model.slips[3], 2);
+    expect_count("range end code 2 (symbol dropped)", model.slips[2], 1);
+    read(ADDRESS_LIVE);
+
+    // Integral gain of 1 and a long preamble on random samples
+    queue_slot(1);
+    wait_strobes();
+    cycles(40);
+    write(ADDRESS_LOOP, {8'd255, 3'b0, 5'd0, 3'b0, 5'd0});
+    data_mode = 0;
+    for (int i = 0; i < 6; i++) begin
+      queue_slot(random_range(150, 300));
+      wait_strobes();
+      if (i % 2 == 0)
+        read(ADDRESS_LIVE);
+    end
+    cycles(200);
+    expect_count("frequency at +8191", model.freq_at_high, 1);
+    expect_count("frequency at -8191", model.freq_at_low, 1);
+    for (int code = 0; code < 4; code++)
+      expect_count($sformatf("slip code %0d", code), model.slips[code], 1);
+  endtask
+
+  // Projection over varied absences, from write-backs and software stamps
+  task automatic test_projection();
+    int order [7] = '{3, 9, 3, 17, 9, 25, 3};
+    start_with_reset();
+    frame_length = 7;
+    write(ADDRESS_LOOP, {8'd6, 3'b0, 5'd18, 3'b0, 5'd10});
+    for (int slot = 0; slot < 7; slot++)
+      write_schedule(slot, order[slot]);
+    write_entry(3, 37, 1500);
+    write_entry(9, 990, -2200);
+    write_entry(17, 512, 37);
+    write_entry(25, 5, -8191);
+    write_entry(30, 777, 6000);
+    data_mode       = 1;
+    traffic_percent = 100;
+    for (int i = 0; i < 28; i++) begin
+      queue_slot(random_range(12, 400));
+      wait_strobes();
+      if (i == 9)
+        write_schedule(4, 30);
+      if (i % 5 == 2) begin
+        read(entry_address(order[i % 7]));
+        read(stamp_address(order[(i + 3) % 7]));
+      end
+    end
+    cycles(300);
+    expect_count("loads", model.loads, 20);
+    expect_count("write-backs", model.write_backs, 20);
+  endtask
+
+  // Schedule and cache writes against the recall and the write-back
+  task automatic test_collision();
+    start_with_reset();
+    frame_length = 4;
+    switch_slot  = 3;
+    data_mode       = 1;
+    traffic_percent = 100;
+
+    // Preload before the first strobe after reset
+    write_schedule(0, 2);
+    write_schedule(1, 5);
+    write_schedule(2, 9);
+    write_schedule(3, 12);
+    write_entry(2, 100, 700);
+    write_entry(5, 300, -650);
+    write_entry(9, 500, 1900);
+    write_entry(12, 900, -40);
+    write_entry(20, 640, 2500);
+
+    // Strobe before the frame, then the frame
+    queue_slot(1);
+    wait_strobes();
+    cycles(40);
+    read(entry_address(5));
+    read(entry_address(2));
+    read(ADDRESS_STATUS);
+    queue_slot(60);
+    wait_strobes();
+    cycles(30);
+
+    // Slot 0 of source 2: schedule write for the next slot during the slot
+    write_schedule(1, 9);
+    queue_slot(60);
+    wait_strobes();
+    cycles(30);
+
+    // Slot 1 of source 9: rewrite its own schedule entry, then slot 2 is
+    // source 9 again
+    write_schedule(1, 20);
+    queue_slot(60);
+    wait_strobes();
+    cycles(30);
+    read(entry_address(20));
+    read(entry_address(9));
+
+    // Slot 2 of source 9: software write to the current entry
+    write_entry(9, 11, -1234);
+    queue_slot(60);
+    wait_strobes();
+    cycles(30);
+    read(entry_address(9));
+
+    // Slot 3 of source 12: schedule write at the strobe of slot 0
+    cycles(40);
+    strobe_with_next_transfer();
+    write_schedule(0, 12);
+    cycles(60);
+
+    // Slot 0 of source 2: entry write of the incoming source at the strobe
+    strobe_with_next_transfer();
+    write_entry(20, 333, -777);
+    cycles(60);
+    read(entry_address(2));
+
+    // Slot 1 of source 20: entry write of the outgoing source at the strobe
+    strobe_with_next_transfer();
+    write_entry(20, 444, 3210);
+    cycles(60);
+    read(entry_address(20));
+
+    // Slot 2 of source 9: software write, then the same source again
+    write_schedule(3, 9);
+    write_entry(9, 600, 150);
+    queue_slot(1);
+    wait_strobes();
+    cycles(60);
+    read(entry_address(9));
+
+    // A read waiting over a strobe, and the rewritten schedule coming round
+    strobe_with_next_transfer();
+    read(ADDRESS_LIVE);
+    run_slots(10, 30, 70);
+    for (int i = 0; i < 4; i++)
+      read(schedule_address(i));
+    read(ADDRESS_STATUS);
+    expect_count("loads", model.loads, 6);
+  endtask
+
+  // Strobe spacing, STROBE_ERROR, equal consecutive sources, frames of one slot
+  task automatic test_strobes();
+    start_with_reset();
+    frame_length = 4;
+    write_schedule(0, 4);
+    write_schedule(1, 4);
+    write_schedule(2, 4);
+    write_schedule(3, 6);
+    write_entry(4, 200, 900);
+    write_entry(6, 800, -1500);
+    write(ADDRESS_LOOP, {8'd4, 3'b0, 5'd18, 3'b0, 5'd10});
+    data_mode       = 1;
+    traffic_percent = 100;
+    cycles(10);
+
+    // Minimum spacing
+    for (int i = 0; i < 12; i++)
+      queue_slot(8);
+    wait_strobes();
+    cycles(20);
+    read(ADDRESS_STATUS);
+
+    // Each spacing below the minimum, then one at 8 from the accepted strobe
+    for (int gap = 1; gap < 8; gap++) begin
+      queue_slot(20);
+      strobe_plan.push_back('{spacing: gap, frame: 1'b0, ignore_hold: 1'b0, after_time: 0.0});
+      strobe_plan.push_back('{spacing: 8 - gap, frame: switch_slot == 0, ignore_hold: 1'b0,
+                              after_time: 0.0});
+      switch_slot = (switch_slot + 1) % frame_length;
+      wait_strobes();
+      cycles(15);
+      read(ADDRESS_STATUS);
+      if (gap % 2 == 1) begin
+        write(ADDRESS_STATUS, 32'h0000_0000);
+        read(ADDRESS_STATUS);
+      end
+      write(ADDRESS_STATUS, 32'hffff_ffff);
+      read(ADDRESS_STATUS);
+    end
+    expect_count("strobe errors", model.strobe_errors, 7);
+
+    // Frames of one slot: the same source at every strobe
+    frame_length = 1;
+    switch_slot  = 0;
+    run_slots(8, 8, 30);
+
+    // Slot starts on invalid blocks
+    traffic_percent = 60;
+    run_slots(12, 8, 40);
+    traffic_percent = 100;
+    cycles(20);
+    if (slot_start_seen < 30)
+      fail($sformatf("only %0d east_slot_start blocks seen", slot_start_seen));
+    expect_count("continues", model.continues, 10);
+  endtask
+
+  // Register map, AHB-Lite responses, lane enable and output hold
+  task automatic test_registers();
+    transfer_t t;
+    int outcome;
+    logic [31:0] value;
+    logic [11:0] unmapped [8] = '{12'h014, 12'h0fc, 12'h180, 12'h1fc, 12'h300, 12'h7f0, 12'h800, 12'hffc};
+    start_with_reset();
+
+    // Reset values
+    read(ADDRESS_ID);
+    read(ADDRESS_CTRL);
+    read(ADDRESS_LOOP);
+    read(ADDRESS_STATUS);
+    read(ADDRESS_LIVE);
+    for (int i = 0; i < 32; i++) begin
+      read(schedule_address(i));
+      read(entry_address(i));
+      read(stamp_address(i));
+    end
+
+    // Field masks and read-only registers
+    write(ADDRESS_LOOP, 32'hffff_ffff);
+    read(ADDRESS_LOOP);
+    write(ADDRESS_CTRL, 32'hffff_fffe);
+    read(ADDRESS_CTRL);
+    write(ADDRESS_CTRL, 32'hffff_ffff);
+    read(ADDRESS_CTRL);
+    write(ADDRESS_ID, 32'h0);
+    read(ADDRESS_ID);
+    write(ADDRESS_LIVE, 32'hffff_ffff);
+    read(ADDRESS_LIVE);
+    write(ADDRESS_STATUS, 32'hffff_fffe);
+    read(ADDRESS_STATUS);
+    write(schedule_address(7), 32'hffff_ffe3);
+    read(schedule_address(7));
+    write_entry(11, 1023, -8192);
+    read(entry_address(11));
+    write_entry_word(12, 32'hffff_ffff);
+    write(stamp_address(12), 32'hffff_ffff);
+    read(entry_address(12));
+    read(stamp_address(12));
+    read(stamp_address(11));
+    write_entry_word(12, 32'h0);
+    foreach (unmapped[i]) begin
+      write(unmapped[i], 32'hdead_beef);
+      read(unmapped[i]);
+    end
+
+    // Illegal sizes and alignment are answered with ERROR and not applied
+    strobe_hold++;
+    reg_write(ADDRESS_LOOP, 32'h0001_0101, t, outcome, 3'b000);
+    reg_write(ADDRESS_LOOP + 12'h1, 32'h0002_0202, t, outcome, 3'b000);
+    reg_write(schedule_address(3) + 12'h2, 32'h0, t, outcome, 3'b001);
+    reg_write(schedule_address(3), 32'h0, t, outcome, 3'b011);
+    reg_write(entry_address(3) + 12'h3, 32'h0, t, outcome);
+    strobe_hold--;
+    reg_read(ADDRESS_ID + 12'h2, value, 1'b1, 3'b001);
+    reg_read(ADDRESS_ID, value, 1'b1, 3'b000);
+    read(ADDRESS_LOOP);
+    read(schedule_address(3));
+
+    // Back-to-back transfers
+    strobe_hold++;
+    @(negedge fabric_clk);
+    reg_write(schedule_address(20), 32'd9, t, outcome, 3'b010, 1'b1);
+    reg_write(schedule_address(21), 32'd10, t, outcome, 3'b010, 1'b1);
+    reg_read(schedule_address(20), value, 1'b1, 3'b010, 1'b1);
+    reg_write(schedule_address(20), 32'd11, t, outcome, 3'b010, 1'b1);
+    reg_read(schedule_address(20), value, 1'b1, 3'b010, 1'b1);
+    reg_read(schedule_address(21), value, 1'b1, 3'b010, 1'b1);
+    reg_write(ADDRESS_LOOP, 32'h0000_0000, t, outcome, 3'b011, 1'b1);
+    reg_read(ADDRESS_LOOP, value, 1'b1, 3'b010, 1'b1);
+    strobe_hold--;
+
+    // Address phases that are not taken: idle, busy, another slave, hready low
+    @(negedge fabric_clk);
+    for (int i = 0; i < 4; i++) begin
+      hsel   = i != 2;
+      haddr  = schedule_address(22);
+      hwrite = 1'b1;
+      hsize  = 3'b010;
+      htrans = i == 0 ? 2'b00 : (i == 1 ? 2'b01 : 2'b10);
+      hready_low = i == 3;
+      @(negedge fabric_clk);
+      hwdata = 32'd1;
+      idle_bus();
+      hready_low = 1'b0;
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail("an address phase that is not a transfer was answered with a wait or ERROR");
+    end
+    cycles(10);
+    read(schedule_address(22));
+    write(ADDRESS_LOOP, {8'd64, 3'b0, 5'd18, 3'b0, 5'd10});
+
+    // Traffic with gaps, then the lane disabled and enabled again
+    frame_length = 4;
+    write_entry(0, 100, 3000);
+    write_entry(1, 900, -3000);
+    write_schedule(1, 1);
+    data_mode       = 0;
+    traffic_percent = 60;
+    run_slots(8, 30, 90);
+    traffic_percent = 0;
+    cycles(8);
+    write(ADDRESS_CTRL, 32'h0);
+    cycles(4);
+    traffic_percent = 100;
+    run_slots(3, 30, 60);
+    read(ADDRESS_CTRL);
+    traffic_percent = 0;
+    cycles(8);
+    write(ADDRESS_CTRL, 32'h1);
+    cycles(4);
+    traffic_percent = 100;
+    run_slots(4, 30, 60);
+    read(ADDRESS_STATUS);
+    read(ADDRESS_LIVE);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  int watchdog_cycles;
+
+  initial begin
+    model = new();
+    for (int s = 0; s < STREAMS; s++) begin
+      drive_block.stream[s]     = '0;
+      last_valid_east.stream[s] = '0;
+    end
+    for (int i = 0; i < 16; i++) begin
+      block_ring[i].valid   = 1'b0;
+      block_ring[i].capture = -100;
+    end
+    if ($value$plusargs("test=%s", test_name) == 0)
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed) == 0)
+      seed = 1;
+    random_state = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h2545_f491_4f6c_dd1d);
+    void'(random32());
+    $display("pyxis_tr_tb: test %s, seed %0d, clk period %0d ps", test_name, seed, clk_period_ps);
+    cycles(1);
+    case (test_name)
+      "workload":      test_workload();
+      "trace":         test_trace();
+      "reset_compute": test_reset_compute();
+      "reset_fabric":  test_reset_fabric();
+      "reset_both":    test_reset_both();
+      "range":         test_range();
+      "projection":    test_projection();
+      "collision":     test_collision();
+      "strobes":       test_strobes();
+      "registers":     test_registers();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+    cycles(10);
+    finish_run();
+  end
+
+  initial begin
+    if ($value$plusargs("watchdog=%d", watchdog_cycles) == 0)
+      watchdog_cycles = 40000;
+    wait (cycle >= watchdog_cycles);
+    fail($sformatf("watchdog: test still running after %0d cycles", watchdog_cycles));
+    finish_run();
+  end
+
+endmodule
