@@ -2,8 +2,8 @@
 // pyxis_segment.sv  Stream segment, window shifter and result register
 // ============================================================================
 
-// Synthesis would merge the four phase copies with the accumulator, so the
-// segment keeps its own hierarchy and each stream's selects start from a local flop.
+// Kept as its own hierarchy because synthesis would otherwise merge the four
+// phase copies into the accumulator, and the selects must start in each segment.
 (* keep_hierarchy *)
 module pyxis_segment #(
   parameter int TAPS = 4

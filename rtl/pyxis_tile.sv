@@ -26,7 +26,7 @@ module pyxis_tile #(
   localparam int PHASES          = 64;
   localparam int DIGITS          = 5;
   localparam int WIDTH           = 16 + $clog2(TAPS + 1);
-  localparam int CARRY_SAVE_ROWS = 4;
+  localparam int CARRY_SAVE_ROWS = 2;
 
   // ==========================================================================
   // Coefficient encoding
@@ -290,6 +290,8 @@ module pyxis_tile #(
   logic [OUTPUTS-1:0][7:0] result_next;
   logic [2:0][8:0]         difference_next;
   logic [2:0][8:0]         difference;
+  logic [2:0][3:0][2:0]    middle_selects_next;
+  logic [2:0][3:0][2:0]    middle_selects;
 
   for (genvar output_index = 0; output_index < OUTPUTS; output_index++) begin : g_result
     pyxis_tile_result #(
@@ -301,8 +303,24 @@ module pyxis_tile #(
     );
   end
 
-  // Term j of the Gardner sum uses y[j] - y[j-2] for j = 2, 4, 6
-  for (genvar term = 0; term < 3; term++) begin : g_difference
+  // Gardner operands
+  // Term j (2, 4, 6) multiplies y[j] - y[j-2] by y[j-1]. The radix-4 Booth
+  // selects {negative, two, one} of y[j-1] are registered here to shorten
+  // the edge-5 path.
+  for (genvar term = 0; term < 3; term++) begin : g_gardner
+    logic [8:0] recode;
+
+    assign recode = {result_next[2*term+1], 1'b0};
+
+    for (genvar digit = 0; digit < 4; digit++) begin : g_recode
+      logic [2:0] triplet;
+
+      assign triplet = recode[2*digit +: 3];
+      assign middle_selects_next[term][digit] = {triplet[2],
+                                                 (triplet == 3'b100) || (triplet == 3'b011),
+                                                 triplet[1] ^ triplet[0]};
+    end
+
     pyxis_tile_adder #(
       .WIDTH (9)
     ) subtract (
@@ -325,9 +343,11 @@ module pyxis_tile #(
 
   always_ff @(posedge difference_clk) begin
     if (!reset_q) begin
-      difference <= '0;
+      difference     <= '0;
+      middle_selects <= '0;
     end else begin
-      difference <= difference_next;
+      difference     <= difference_next;
+      middle_selects <= middle_selects_next;
     end
   end
 
@@ -338,7 +358,7 @@ module pyxis_tile #(
   logic [18:0] error_next;
 
   pyxis_tile_gardner gardner (
-    .middle     ({res_samples[47:40], res_samples[31:24], res_samples[15:8]}),
+    .selects    (middle_selects),
     .difference (difference),
     .error      (error_next)
   );

@@ -26,9 +26,11 @@ module pyxis_tile_adder #(
   // ==========================================================================
 
   // The carry-in is merged into the generate term of bit 0, so that
-  // carry[i] is the carry out of bit i.
+  // carry[i] is the carry out of bit i. The group terms are kept because
+  // logic optimization otherwise folds the tree back into a ripple chain of
+  // majority cells, which misses the clock at SS.
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    logic [SPAN_BITS-1:0] group_generate;
+    (* keep *) logic [SPAN_BITS-1:0] group_generate;
     logic [SPAN_BITS-1:0] group_propagate;
 
     if (level == 0) begin : g_bit

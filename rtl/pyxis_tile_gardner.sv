@@ -3,9 +3,9 @@
 // ============================================================================
 
 module pyxis_tile_gardner (
-  input  logic [2:0][7:0] middle,
-  input  logic [2:0][8:0] difference,
-  output logic [18:0]     error
+  input  logic [2:0][3:0][2:0] selects,
+  input  logic [2:0][8:0]      difference,
+  output logic [18:0]          error
 );
 
   localparam int TERMS  = 3;
@@ -35,14 +35,9 @@ module pyxis_tile_gardner (
   // Booth partial products
   // ==========================================================================
 
-  // Each middle sample is recoded in radix 4 and multiplies its difference.
+  // The Booth digits of each middle sample multiply its difference
   for (genvar term = 0; term < TERMS; term++) begin : g_term
-    logic [8:0] recode;
-
-    assign recode = {middle[term], 1'b0};
-
     for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
-      logic [2:0]       triplet;
       logic             one;
       logic             two;
       logic [9:0]       extended;
@@ -50,10 +45,7 @@ module pyxis_tile_gardner (
       logic [9:0]       value;
       logic [WIDTH-1:0] row;
 
-      assign triplet   = recode[2*digit +: 3];
-      assign one       = triplet[1] ^ triplet[0];
-      assign two       = (triplet == 3'b100) || (triplet == 3'b011);
-      assign negative[term][digit] = triplet[2];
+      assign {negative[term][digit], two, one} = selects[term][digit];
 
       assign extended  = {difference[term][8], difference[term]};
       assign magnitude = ({10{one}} & extended) | ({10{two}} & {extended[8:0], 1'b0});

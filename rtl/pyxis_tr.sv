@@ -3,7 +3,6 @@
 // ============================================================================
 
 module pyxis_tr #(
-  parameter int TAPS        = 4,
   parameter int SCAN_CHAINS = 20
 ) (
   input  logic                   clk,
@@ -45,6 +44,10 @@ module pyxis_tr #(
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [SCAN_CHAINS-1:0] scan_out
 );
+
+  // The tile is hardened once with its default parameters, so the spine
+  // takes the same tap count.
+  localparam int TAPS = 4;
 
   // --------------------------------------------------------------------------
   // Resets
@@ -153,8 +156,9 @@ module pyxis_tr #(
   logic [1:0]       result_slip_code;
   logic             result_slot_start;
 
-  // Every segment and tile sees the same valid and preamble flags, so the
-  // flags of stream 0 and of the first tile of each stream stand for the rest.
+  // Every segment and tile sees the same valid and preamble flags, so the first
+  // tile of each stream and segment 0 stand for the rest. East flags come from
+  // the timing loop, and scan insertion stitches the tile chains.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]       segment_error_valid;
   logic [15:0]      tile_error_valid;
@@ -224,9 +228,7 @@ module pyxis_tr #(
 
   // Tile t serves stream t / 4 and outputs 8 (t % 4) to 8 (t % 4) + 7.
   for (genvar t = 0; t < 16; t++) begin : g_tile
-    pyxis_tile #(
-      .TAPS (TAPS)
-    ) u_tile (
+    pyxis_tile u_tile (
       .clk          (clk),
       .rst_n        (compute_reset_n),
       .win_valid    (window_valid[t/4]),
