@@ -79,25 +79,25 @@ def check_phase_zero_identity():
 
 
 def check_rounding_ties_up():
-    # Phase 32 is the midpoint, coefficients -8, 72, 72, -8.  A sum of +64 is
-    # +0.5 and rounds to 1, a sum of -64 is -0.5 and rounds to 0.
+    # Phase 32 is the midpoint, coefficients 3, -20, 90, 60, -5.  A sum of +64
+    # is +0.5 and rounds to 1, a sum of -64 is -0.5 and rounds to 0.
     model = PyxisModel()
     coefficients = model.table[32]
-    expect(coefficients, [-8, 72, 72, -8], "phase 32 coefficients")
+    expect(coefficients, [3, -20, 90, 60, -5], "phase 32 coefficients")
     padding = [0] * 60
-    expect(interpolate([1, 1] + padding, 0, coefficients)[0], 1, "sum +64")
-    expect(interpolate([-1, -1] + padding, 0, coefficients)[0], 0, "sum -64")
-    expect(interpolate([0, 1] + padding, 0, coefficients)[0], 1, "sum +72")
-    expect(interpolate([1, 0, 0, 0, 0] + padding, 0, coefficients)[0], 0, "sum -8")
+    expect(interpolate([3, 0, 0, 1, 1] + padding, 0, coefficients)[0], 1, "sum +64")
+    expect(interpolate([-3, 0, 0, -1, -1] + padding, 0, coefficients)[0], 0, "sum -64")
+    expect(interpolate([0, 0, 1, 0, 0] + padding, 0, coefficients)[0], 1, "sum +90")
+    expect(interpolate([0, 1, 0, 0, 0] + padding, 0, coefficients)[0], 0, "sum -20")
 
 
 def check_saturation():
-    # 8*128 + 72*127 + 72*127 + 8*128 = 20336, (20336 + 64) >> 7 = 159 -> 127
-    # -8*127 - 72*128 - 72*128 - 8*127 = -20464, (-20400) >> 7 = -160 -> -128
+    # 3*127 + 20*128 + 90*127 + 60*127 + 5*128 = 22631, (22631 + 64) >> 7 = 177 -> 127
+    # -3*128 - 20*127 - 90*128 - 60*128 - 5*127 = -22759, (-22695) >> 7 = -178 -> -128
     coefficients = PyxisModel().table[32]
     padding = [0] * 60
-    expect(interpolate([-128, 127, 127, -128] + padding, 0, coefficients)[0], 127, "high")
-    expect(interpolate([127, -128, -128, 127] + padding, 0, coefficients)[0], -128, "low")
+    expect(interpolate([127, -128, 127, 127, -128] + padding, 0, coefficients)[0], 127, "high")
+    expect(interpolate([-128, 127, -128, -128, 127] + padding, 0, coefficients)[0], -128, "low")
 
 
 def check_projection():

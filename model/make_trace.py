@@ -166,7 +166,7 @@ def pattern_block(model, patterns, negative):
     phase = model.accumulator + model.step_register + step
     phase = max(0, min(16 * SAMPLE - 1, phase))
     z = patterns[phase >> 15 & 63]["negative" if negative else "positive"]
-    shift = (phase >> 21) + 2
+    shift = (phase >> 21) - model.history_length
     block = [z[(k - shift) % 4] for k in range(BLOCK_SAMPLES)]
     return [block if stream % 2 == 0 else [-value for value in block]
             for stream in range(STREAMS)]

@@ -80,7 +80,7 @@ def idle_block():
 
 class PyxisModel:
 
-    def __init__(self, taps=4):
+    def __init__(self, taps=5):
         self.taps = taps
         self.history_length = taps + 14
         self.table = coefficient_table(taps)

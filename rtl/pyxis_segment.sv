@@ -6,7 +6,7 @@
 // phase copies into the accumulator, and the selects must start in each segment.
 (* keep_hierarchy *)
 module pyxis_segment #(
-  parameter int TAPS = 4
+  parameter int TAPS = 5
 ) (
   input  logic                         clk,
   input  logic                         reset_n,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module pyxis_tile #(
-  parameter int TAPS = 4
+  parameter int TAPS = 5
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -47,7 +47,7 @@ module pyxis_tr #(
 
   // The tile is hardened once with its default parameters, so the spine
   // takes the same tap count.
-  localparam int TAPS = 4;
+  localparam int TAPS = 5;
 
   // --------------------------------------------------------------------------
   // Resets

@@ -10,7 +10,7 @@ package pyxis_tr_tb_model_pkg;
   // Sizes
   // ==========================================================================
 
-  localparam int TAPS            = 4;
+  localparam int TAPS            = 5;
   localparam int STREAMS         = 4;
   localparam int BLOCK_SAMPLES   = 32;
   localparam int HISTORY_SAMPLES = TAPS + 14;
