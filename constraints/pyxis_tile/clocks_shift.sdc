@@ -1,0 +1,8 @@
+# ============================================================================
+# clocks_shift.sdc  Compute clock during scan shift
+# ============================================================================
+
+create_clock -name clk -period 10000 [get_ports clk]
+
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]

@@ -1,0 +1,11 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,slvt_pct,utilization_pct
+tile-p1,uncommitted,pyxis_tile,placed,-9.4,-69.8,-9.3,-,-,1316.5,9429,0.0,56.0
+tile-p2,uncommitted,pyxis_tile,placed,2.9,0.0,5.2,-,-,1325.4,9504,0.0,56.4
+tile-p3,uncommitted,pyxis_tile,placed,-24.1,-58.8,4.9,-,-,1307.2,9437,0.0,58.4
+tile-p4,uncommitted,pyxis_tile,placed,12.9,0.0,4.9,-,-,1298.1,9418,3.7,58.0
+tile-p5,uncommitted,pyxis_tile,placed,13.0,0.0,4.9,0,-,1277.4,9142,1.4,57.1
+tile-p6,uncommitted,pyxis_tile,placed,11.8,0.0,4.8,0,-,1273.4,9078,1.1,56.9
+tile-p7,uncommitted,pyxis_tile,placed,23.5,0.0,4.8,0,-,1296.5,9443,0.0,55.8
+tile-p8,uncommitted,pyxis_tile,placed,37.1,0.0,5.0,0,-,-,9431,0.0,55.7
+tile-p9,uncommitted,pyxis_tile,placed,54.0,0.0,5.0,0,-,1423.9,10534,0.0,57.7
+tile-p10,uncommitted,pyxis_tile,placed,54.0,0.0,5.0,0,-,1423.9,10534,0.0,57.7
