@@ -1,0 +1,172 @@
+.. ============================================================================
+.. design_review.rst  Pyxis-TR review findings and their cover
+.. ============================================================================
+
+======================
+Pyxis-TR Design Review
+======================
+
+1. Review
+=========
+
+The plan of Pyxis-TR was reviewed against the requirements before any design
+work. Concrete cases were worked through it step by step, its budgets were
+recomputed, and only faults shown by a failing case were kept. Findings R1 to
+R12 come from that review of the plan. Findings S1 to S4 come from the same
+treatment of the phase format and the recall as written in the Pyxis-TR Design
+Specification. A1 is the change of architecture that the S findings led to,
+and it was worked through in the same way.
+
+Bench runs are named by their ``test`` plusarg in the top-level testbench.
+Findings on timing and the floorplan are covered by flow runs, recorded in the
+run table.
+
+2. Findings
+===========
+
+The findings, their fixes and the runs that cover them are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - At 100 ppm the phase ran from 15.998 to 0.001 samples and wrapped, so
+       the stream moved by 16 samples and 8 symbols were sent twice under an
+       ordinary slip flag.
+     - serious
+     - The phase stays within 0 to 16 samples. At a range end it moves by one
+       symbol towards the middle, with slip code 2 or 3.
+     - ``test=range`` (both ends, positive and negative frequency words, all
+       four codes), ``test=trace`` with ``trace=model_trace_ends``
+   * - R2
+     - A source that returned after 31 slots of 1 us at 10 ppm had drifted by
+       10.6 samples, beyond the Gardner pull-in, yet was loaded at its old
+       phase.
+     - serious
+     - Each entry keeps a stamp of the free-running cycle counter, and the
+       recall projects the phase by frequency times elapsed cycles. Stamps and
+       counter are 25 bits (S2).
+     - ``test=projection``, ``test=workload``
+   * - R3
+     - A schedule write to the slot in progress sent the trained phase of one
+       source into another source's entry and passed the same-source test
+       wrongly. The first strobe after reset overwrote a preloaded entry.
+     - serious
+     - A current-source register with a valid bit names the outgoing source.
+       The write-back uses it and never the schedule, and is skipped while the
+       bit is clear.
+     - ``test=collision``
+   * - R4
+     - A clock gate held the synchronous reset out of the flops behind it,
+       which then kept their power-up values, and a gated valid bit could raise
+       ``east_valid`` with no input.
+     - serious
+     - Every clock-gate enable includes the synchronized reset of its domain.
+     - ``test=reset_both`` (from a random start), four-state reset simulation
+   * - R5
+     - A compute reset in slot 12 restarted the slot pointer at 0, and every
+       later slot recalled the source of another slot.
+     - serious
+     - ``slot_frame`` marks the strobe of slot 0 and reloads the pointer.
+     - ``test=reset_compute``
+   * - R6
+     - A fabric reset one cycle after the request rose cleared the held
+       address and data, and the compute side wrote 0 to address 0 or a mix of
+       old and new bits.
+     - serious
+     - The address, data and direction registers have no reset and load only
+       while no request is outstanding, so a write in flight lands whole or
+       not at all.
+     - ``test=reset_fabric`` (each phase of a write), ``test=reset_both``
+   * - R7
+     - Four 8 x 9 products with constants form 33 rows and 8 compressor
+       levels, 963 ps in LVT against about 862 ps available, while the result
+       stage used about 480 ps.
+     - serious
+     - The compressor tree is split between the product and result stages and
+       held in carry-save form between them.
+     - Placed timing of the tile at SS, with the SLVT share
+   * - R8
+     - About 100 clock gates under the trunk, one per gated port stage, gave
+       84 ps of port-register skew against 30 ps and no hold margin on the
+       tile-to-spine paths at FF.
+     - serious
+     - Port registers and the spine data path are not gated, and every branch
+       below the trunk taps is balanced.
+     - Port-register arrivals at every corner and hold at FF across the tile
+       boundary in flat timing, in the first full pass of the top
+   * - R9
+     - A slot change back to the same source raised no ``east_slot_start``.
+     - minor
+     - Every accepted strobe marks its first block.
+     - ``test=strobes`` (frames of one slot), ``test=collision``
+   * - R10
+     - Two strobes one cycle apart loaded the wrong entry.
+     - minor
+     - Strobes must be at least 8 cycles apart. A closer strobe is ignored and
+       sets ``STROBE_ERROR``. The recall reads the schedule only after the
+       strobe (A1).
+     - ``test=strobes`` (spacing 8 and each spacing from 1 to 7)
+   * - R11
+     - After a bad recall the integral term could wrap the frequency word from
+       full scale to the opposite sign.
+     - minor
+     - The frequency word saturates at plus and minus 8,191.
+     - ``test=range`` (saturation at both limits)
+   * - R12
+     - The west and east trips are up to 470 um, not the 400 um that the
+       budgets assumed.
+     - minor
+     - The pipeline and the budgets use 470 um, and no logic sits on the trip
+       stages.
+     - Placed timing of the trip stages in the first placement of the top
+   * - S1
+     - After a compute reset in slot 16 and a frame shorter than 32 slots, the
+       strobe with ``slot_frame`` loaded the prefetched entry of slot 16's
+       source, and its write-back corrupted that entry.
+     - serious
+     - The prefetch is removed. The recall reads the schedule after the strobe
+       at the pointer that ``slot_frame`` reloads, and the current-source
+       valid bit is set only by the first strobe with ``slot_frame``.
+     - ``test=reset_compute``, ``test=collision`` (strobe before the frame)
+   * - S2
+     - With a frequency weight of 2^-16 sample per cycle, 100.5 LSB stored as
+       100 put a returning source one sample off after 131,072 cycles.
+     - serious
+     - F is 14 bits of 2^-21 sample per cycle (plus and minus 122 ppm), the
+       accumulator fraction is 21 bits, and the stamps and counter are 25
+       bits, so the projection is exact modulo 16 samples.
+     - ``test=projection``, ``test=trace``
+   * - S3
+     - A source recalled at 0.25 samples with F = -200 drifted by -6.5
+       samples over a 2 us slot and dropped four symbols that a centred
+       phase would have kept.
+     - serious
+     - Every slot start, load or continue, reduces the phase modulo 2
+       samples and adds 8, which leaves 6 samples of drift each way.
+     - ``test=range``, ``test=projection``, ``test=strobes`` (continues)
+   * - S4
+     - An entry written over AHB-Lite kept its old stamp, so the recall
+       projected the new phase over time that it had not spent.
+     - serious
+     - A write stores the counter of its applying cycle as the stamp. No
+       access is applied in the strobe cycle or the 7 cycles after it, so none
+       meets the recall. A write to the current source's entry suppresses its
+       write-back.
+     - ``test=collision``, ``test=projection``
+   * - A1
+     - The prefetch register recomputed the projection every cycle, which
+       needs a 14 x 25 multiply and two 32-way selections that do not fit one
+       941 ps stage. It also caused S1 and R10.
+     - serious
+     - The recall is a pipeline of five edges started by the accepted strobe.
+       Recall-to-apply grows from 2 to 6 cycles against the limit of 7.
+     - ``test=workload`` (``FIGURE recall_cycles`` at every slot change),
+       placed timing of the top
