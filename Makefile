@@ -9,7 +9,11 @@ THREADS  := 8
 YOSYS    := yosys
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
+.DEFAULT_GOAL := tile
+
 .PHONY: tile tile-synth tile-floorplan tile-place tile-views tile-check tile-early check-floorplan-bad
+.PHONY: check-flow-bad check-unconstrained-bad check-unmatched-bad check-supplies-bad
+.PHONY: ci ci-model ci-tile-signoff ci-top-signoff ci-tile-early ci-top-early FORCE
 .DELETE_ON_ERROR:
 
 # ============================================================================
@@ -35,14 +39,34 @@ define run_openroad
 endef
 
 # A constraint that matches no object is only a warning in OpenSTA
+UNMATCHED := ' not found\.$$
+
 # $(call no_unmatched,LEVEL,LOG)
 define no_unmatched
-	@! grep -H "' not found\.$$" build/$(1)/logs/$(2).log
+	@! grep -H "$(UNMATCHED)" build/$(1)/logs/$(2).log
 endef
 
-# Each stage depends on the settings up to its own section, which are written
-# out only when they change, so that a later section's edit keeps the earlier
-# checkpoints.
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# Every checkout gives the sources new dates while build/ is kept, so a stage
+# depends on a stamp that lists the MD5 of each of its inputs. The stamp is
+# remade on every run and replaced only when a sum differs. Its prerequisites
+# are the stage's inputs.
+build/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Settings sections
+# ----------------------------------------------------------------------------
+
+# Each stage reads the settings up to its own section, written out only when
+# they change, so that a later section's edit keeps the earlier checkpoints.
 section_Synthesis := Synthesis
 section_Floorplan := Floorplan
 section_PowerGrid := Power grid
@@ -70,6 +94,7 @@ TILE_RTL      := rtl/clock_gate.sv $(wildcard rtl/pyxis_tile*.sv) rtl/pyxis_coef
 TILE_SDC      := $(wildcard constraints/pyxis_tile/*.sdc)
 TILE_VIEWS    := $(TILE)/views/pyxis_tile.lef $(foreach corner,ss tt ff,$(TILE)/views/pyxis_tile_$(corner).lib)
 TILE_REPORTS  := $(TILE)/reports/placed_metrics_ss.txt $(TILE)/reports/placed_metrics_ff.txt
+TILE_STAMPS   := $(TILE)/stamps
 
 tile: tile-place tile-views
 
@@ -85,40 +110,58 @@ tile-views: $(TILE_VIEWS)
 $(TILE)/settings/%.tcl: $(TILE_SETTINGS)
 	$(call settings_upto,$*)
 
-$(TILE)/1_synth.v: $(TILE_RTL) flow/synth.tcl flow/common.tcl $(TILE)/settings/Synthesis.tcl
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+$(TILE_STAMPS)/1_synth.md5:      $(TILE_RTL) flow/synth.tcl flow/common.tcl $(TILE)/settings/Synthesis.tcl
+$(TILE_STAMPS)/2_floorplan.md5:  flow/floorplan.tcl flow/pyxis_tile/floorplan.tcl flow/pyxis_tile/pins.tcl flow/common.tcl \
+                                 $(TILE)/settings/Floorplan.tcl
+$(TILE_STAMPS)/3_pdn.md5:        flow/pdn.tcl flow/common.tcl $(TILE)/settings/PowerGrid.tcl
+$(TILE_STAMPS)/4_scan.md5:       flow/scan.tcl flow/common.tcl $(TILE)/settings/Scan.tcl
+$(TILE_STAMPS)/5_global.md5:     flow/place.tcl flow/common.tcl $(TILE_SDC) $(TILE)/settings/Placement.tcl
+$(TILE_STAMPS)/6_repair.md5:     flow/repair.tcl flow/common.tcl $(TILE_SDC) $(TILE)/settings/Repair.tcl
+$(TILE_STAMPS)/7_placed.md5:     flow/detail_place.tcl flow/common.tcl $(TILE)/settings/Repair.tcl
+$(TILE_STAMPS)/report.md5:       flow/report_place.tcl flow/common.tcl $(TILE_SDC) $(TILE)/settings/Repair.tcl
+$(TILE_STAMPS)/abstract.md5:     flow/abstract.tcl flow/common.tcl $(TILE)/settings/Repair.tcl
+$(TILE_STAMPS)/timing_model.md5: flow/timing_model.tcl flow/common.tcl $(TILE_SDC) $(TILE)/settings/Repair.tcl
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(TILE)/1_synth.v: $(TILE_STAMPS)/1_synth.md5
 	$(call run_yosys,pyxis_tile,1_synth,flow/synth.tcl)
 
-$(TILE)/2_floorplan.odb: $(TILE)/1_synth.v flow/floorplan.tcl flow/pyxis_tile/floorplan.tcl flow/pyxis_tile/pins.tcl \
-                         flow/common.tcl $(TILE)/settings/Floorplan.tcl
+$(TILE)/2_floorplan.odb: $(TILE)/1_synth.v $(TILE_STAMPS)/2_floorplan.md5
 	$(call run_openroad,pyxis_tile,2_floorplan,flow/floorplan.tcl)
 
-$(TILE)/3_pdn.odb: $(TILE)/2_floorplan.odb flow/pdn.tcl flow/common.tcl $(TILE)/settings/PowerGrid.tcl
+$(TILE)/3_pdn.odb: $(TILE)/2_floorplan.odb $(TILE_STAMPS)/3_pdn.md5
 	$(call run_openroad,pyxis_tile,3_pdn,flow/pdn.tcl)
 
-$(TILE)/4_scan.odb: $(TILE)/3_pdn.odb flow/scan.tcl flow/common.tcl $(TILE)/settings/Scan.tcl
+$(TILE)/4_scan.odb: $(TILE)/3_pdn.odb $(TILE_STAMPS)/4_scan.md5
 	$(call run_openroad,pyxis_tile,4_scan,flow/scan.tcl)
 
-$(TILE)/5_global.odb: $(TILE)/4_scan.odb flow/place.tcl flow/common.tcl $(TILE_SDC) $(TILE)/settings/Placement.tcl
+$(TILE)/5_global.odb: $(TILE)/4_scan.odb $(TILE_STAMPS)/5_global.md5
 	$(call run_openroad,pyxis_tile,5_global,flow/place.tcl)
 	$(call no_unmatched,pyxis_tile,5_global)
 
-$(TILE)/6_repair.odb: $(TILE)/5_global.odb flow/repair.tcl flow/common.tcl $(TILE_SDC) $(TILE)/settings/Repair.tcl
+$(TILE)/6_repair.odb: $(TILE)/5_global.odb $(TILE_STAMPS)/6_repair.md5
 	$(call run_openroad,pyxis_tile,6_repair,flow/repair.tcl)
+	$(call no_unmatched,pyxis_tile,6_repair)
 
-$(TILE)/7_placed.odb: $(TILE)/6_repair.odb flow/detail_place.tcl flow/common.tcl $(TILE)/settings/Repair.tcl
+$(TILE)/7_placed.odb: $(TILE)/6_repair.odb $(TILE_STAMPS)/7_placed.md5
 	$(call run_openroad,pyxis_tile,7_placed,flow/detail_place.tcl)
 
-$(TILE)/reports/placed_metrics_%.txt: $(TILE)/7_placed.odb flow/report_place.tcl flow/common.tcl $(TILE_SDC) \
-                                      $(TILE)/settings/Repair.tcl
+$(TILE)/reports/placed_metrics_%.txt: $(TILE)/7_placed.odb $(TILE_STAMPS)/report.md5
 	$(call run_openroad,pyxis_tile,report_$*,flow/report_place.tcl,CORNER=$(shell echo $* | tr a-z A-Z))
 	$(call no_unmatched,pyxis_tile,report_$*)
 	@cat $@
 
-$(TILE)/views/pyxis_tile.lef: $(TILE)/7_placed.odb flow/abstract.tcl flow/common.tcl $(TILE)/settings/Repair.tcl
+$(TILE)/views/pyxis_tile.lef: $(TILE)/7_placed.odb $(TILE_STAMPS)/abstract.md5
 	$(call run_openroad,pyxis_tile,abstract,flow/abstract.tcl)
 
-$(TILE)/views/pyxis_tile_%.lib: $(TILE)/7_placed.odb flow/timing_model.tcl flow/common.tcl $(TILE_SDC) \
-                                $(TILE)/settings/Repair.tcl
+$(TILE)/views/pyxis_tile_%.lib: $(TILE)/7_placed.odb $(TILE_STAMPS)/timing_model.md5
 	$(call run_openroad,pyxis_tile,timing_model_$*,flow/timing_model.tcl,CORNER=$(shell echo $* | tr a-z A-Z))
 	$(call no_unmatched,pyxis_tile,timing_model_$*)
 
@@ -145,3 +188,123 @@ check-floorplan-bad:
 
 tile-early: $(TILE)/7_placed.odb
 	signoff run signoff/pyxis_tile.toml --early $(TILE)/7_placed.odb
+
+# ----------------------------------------------------------------------------
+# Flow checks on bad inputs
+# ----------------------------------------------------------------------------
+
+CASES := $(TILE)/cases
+
+check-flow-bad: check-unconstrained-bad check-unmatched-bad check-supplies-bad
+
+# A case runs the stage script unchanged in a tree of links whose build/ is
+# the case's own folder. A check that stops firing then cannot overwrite the
+# tile's own checkpoints and reports.
+# $(call case_tree,CASE,DAMAGE_SCRIPT,SOURCE_FILE,STAGE_INPUT)
+define case_tree
+	@rm -rf $(CASES)/$(1)
+	@mkdir -p $(CASES)/$(1)/build/pyxis_tile/logs
+	@ln -s $(CURDIR)/flow $(CURDIR)/rtl $(CURDIR)/constraints $(CASES)/$(1)/
+	@SOURCE_FILE=$(3) CASE_FILE=$(CASES)/$(1)/build/pyxis_tile/$(4) $(OPENROAD) tests/cases/$(2) \
+	  > $(CASES)/$(1)/damage.log 2>&1 || { tail -n 20 $(CASES)/$(1)/damage.log; exit 1; }
+endef
+
+# $(call case_run,CASE,SCRIPT[,MORE_ENVIRONMENT])
+case_run = (cd $(CASES)/$(1) && LEVEL=pyxis_tile $(3) $(OPENROAD) $(2) > stage.log 2>&1)
+
+check-unconstrained-bad: $(TILE)/7_placed.odb
+	$(call case_tree,unconstrained,unconstrained_output.tcl,$<,7_placed.odb)
+	@if $(call case_run,unconstrained,flow/report_place.tcl,CORNER=SS); then \
+	  echo "report_place passed an unconstrained output"; exit 1; fi
+	@grep -q "^  spare_out$$" $(CASES)/unconstrained/stage.log \
+	  || { tail -n 20 $(CASES)/unconstrained/stage.log; echo "report_place did not name spare_out"; exit 1; }
+	@echo "report_place rejects the unconstrained output as expected"
+
+check-unmatched-bad: $(TILE)/7_placed.odb
+	$(call case_tree,unmatched,renamed_input.tcl,$<,7_placed.odb)
+	@$(call case_run,unmatched,flow/report_place.tcl,CORNER=SS) \
+	  || { tail -n 20 $(CASES)/unmatched/stage.log; echo "report_place failed on the renamed input"; exit 1; }
+	@grep -q "port 'win_preamble$(UNMATCHED)" $(CASES)/unmatched/stage.log \
+	  || { echo "no_unmatched missed the constraint on win_preamble"; exit 1; }
+	@echo "no_unmatched rejects the constraint on the renamed input as expected"
+
+check-supplies-bad: $(TILE)/2_floorplan.odb
+	$(call case_tree,supplies,split_supply.tcl,$<,2_floorplan.odb)
+	@if $(call case_run,supplies,flow/pdn.tcl); then \
+	  echo "pdn passed a cell with an open supply pin"; exit 1; fi
+	@grep -q "supply pins are unconnected: vddh_tap/VDDH" $(CASES)/supplies/stage.log \
+	  || { tail -n 20 $(CASES)/supplies/stage.log; echo "pdn did not name vddh_tap/VDDH"; exit 1; }
+	@echo "pdn rejects the open supply pin as expected"
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+CI            := build/ci
+CI_STEP_LIMIT := 3600
+CI_CHECKS     := lock,design,bench,mutants
+TOP           := build/pyxis_tr
+
+# A step is a list of make targets. Its output goes to its own log, and a
+# failed step does not stop the ones after it.
+# $(call ci_step,NAME,TARGETS)
+define ci_step
+	@start=$$SECONDS; \
+	if timeout $(CI_STEP_LIMIT) $(MAKE) --no-print-directory $(2) > $(CI)/$(1).log 2>&1; then \
+	  printf 'PASS %-14s %5d s\n' $(1) $$((SECONDS - start)); \
+	else \
+	  printf 'FAIL %-14s %5d s  %s\n' $(1) $$((SECONDS - start)) "$$(tail -n 1 $(CI)/$(1).log | cut -c1-100)"; \
+	fi | tee -a $(CI)/results.txt
+endef
+
+# --only and --early leave checks out, so PARTIAL is the best verdict they give
+# $(call signoff_partial,NAME,ARGUMENTS)
+define signoff_partial
+	@mkdir -p $(CI)
+	signoff run $(2) 2>&1 | tee $(CI)/$(1).verdict
+	@tail -n 1 $(CI)/$(1).verdict | grep -q '^SIGNOFF PARTIAL'
+endef
+
+# The top is placed by 'make top' outside CI: its placement alone takes about
+# 17 minutes, and CI places the tile, which is the hardened partition.
+ci:
+	@rm -rf $(CI)
+	@mkdir -p $(CI)
+	$(call ci_step,model,ci-model)
+	$(call ci_step,tile-signoff,ci-tile-signoff)
+	$(call ci_step,top-signoff,ci-top-signoff)
+	$(call ci_step,tile-place,tile-place)
+	$(call ci_step,flow-bad,check-flow-bad)
+	$(call ci_step,tile-early,ci-tile-early)
+	$(call ci_step,top-early,ci-top-early)
+	$(call ci_step,tile-check,tile-check check-floorplan-bad)
+	@passed=$$(grep -c '^PASS' $(CI)/results.txt || true); \
+	failed=$$(grep -c '^FAIL' $(CI)/results.txt || true); \
+	echo "$$passed passed, $$failed failed"; \
+	[ "$$failed" -eq 0 ]
+
+ci-model:
+	python3 model/check_model.py
+	python3 model/coefficients.py --check
+
+ci-tile-signoff:
+	$(call signoff_partial,tile_signoff,signoff/pyxis_tile.toml --only $(CI_CHECKS) --out build/signoff/ci_tile -j $(THREADS))
+
+ci-top-signoff:
+	$(call signoff_partial,top_signoff,signoff/pyxis_tr.toml --only $(CI_CHECKS) --out build/signoff/ci_top -j $(THREADS))
+
+ci-tile-early: $(TILE)/7_placed.odb
+	$(call signoff_partial,tile_early,signoff/pyxis_tile.toml --early $< --out build/signoff/ci_tile_early)
+
+# The top's configuration points at the tile's placed views, so they are built
+# first for the early run to judge the paths through the tiles.
+ci-top-early: $(TOP)/1_synth.v $(TILE_VIEWS)
+	$(call signoff_partial,top_early,signoff/pyxis_tr.toml --early $< --out build/signoff/ci_top_early)
+
+
+# ============================================================================
+# Top level and model checking
+# ============================================================================
+
+-include flow/pyxis_tr/rules.mk
+include model/murphi/rules.mk

@@ -14,6 +14,7 @@ set_thread_count $thread_count
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
+check_supplies
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
