@@ -62,7 +62,8 @@ following table.
      - A current-source register with a valid bit names the outgoing source.
        The write-back uses it and never the schedule, and is skipped while the
        bit is clear.
-     - ``test=collision``
+     - ``test=collision``, ``test=reset_compute`` (write-backs after the
+       frame marker)
    * - R4
      - A clock gate held the synchronous reset out of the flops behind it,
        which then kept their power-up values, and a gated valid bit could raise
@@ -75,7 +76,7 @@ following table.
        later slot recalled the source of another slot.
      - serious
      - ``slot_frame`` marks the strobe of slot 0 and reloads the pointer.
-     - ``test=reset_compute``
+     - ``test=reset_compute`` (reset in slot 4 of 8 and in slot 16 of 20)
    * - R6
      - A fabric reset one cycle after the request rose cleared the held
        address and data, and the compute side wrote 0 to address 0 or a mix of
@@ -84,7 +85,9 @@ following table.
      - The address, data and direction registers have no reset and load only
        while no request is outstanding, so a write in flight lands whole or
        not at all.
-     - ``test=reset_fabric`` (each phase of a write), ``test=reset_both``
+     - ``test=reset_fabric`` (each phase of a write, and a write held by a
+       strobe with a read at the third fabric edge after the reset),
+       ``test=reset_both``
    * - R7
      - Four 8 x 9 products with constants form 33 rows and 8 compressor
        levels, 963 ps in LVT against about 862 ps available, while the result
@@ -113,7 +116,8 @@ following table.
      - Strobes must be at least 8 cycles apart. A closer strobe is ignored and
        sets ``STROBE_ERROR``. The recall reads the schedule only after the
        strobe (A1).
-     - ``test=strobes`` (spacing 8 and each spacing from 1 to 7)
+     - ``test=strobes`` (spacing 8 and each spacing from 1 to 7),
+       ``test=collision`` (ignored strobe and a clear in one cycle)
    * - R11
      - After a bad recall the integral term could wrap the frequency word from
        full scale to the opposite sign.
@@ -135,7 +139,8 @@ following table.
      - The prefetch is removed. The recall reads the schedule after the strobe
        at the pointer that ``slot_frame`` reloads, and the current-source
        valid bit is set only by the first strobe with ``slot_frame``.
-     - ``test=reset_compute``, ``test=collision`` (strobe before the frame)
+     - ``test=reset_compute`` (reset in slot 16 of a 20-slot frame),
+       ``test=collision`` (strobe before the frame)
    * - S2
      - With a frequency weight of 2^-16 sample per cycle, 100.5 LSB stored as
        100 put a returning source one sample off after 131,072 cycles.
@@ -143,7 +148,8 @@ following table.
      - F is 14 bits of 2^-21 sample per cycle (plus and minus 122 ppm), the
        accumulator fraction is 21 bits, and the stamps and counter are 25
        bits, so the projection is exact modulo 16 samples.
-     - ``test=projection``, ``test=trace``
+     - ``test=projection``, ``test=trace``, model check
+       ``check_projection_error``
    * - S3
      - A source recalled at 0.25 samples with F = -200 drifted by -6.5
        samples over a 2 us slot and dropped four symbols that a centred
@@ -151,16 +157,19 @@ following table.
      - serious
      - Every slot start, load or continue, reduces the phase modulo 2
        samples and adds 8, which leaves 6 samples of drift each way.
-     - ``test=range``, ``test=projection``, ``test=strobes`` (continues)
+     - ``test=range`` (0.25 samples at F = -200, loaded and continued),
+       ``test=projection``, ``test=strobes`` (continues)
    * - S4
      - An entry written over AHB-Lite kept its old stamp, so the recall
        projected the new phase over time that it had not spent.
      - serious
      - A write stores the counter of its applying cycle as the stamp. No
-       access is applied in the strobe cycle or the 7 cycles after it, so none
+       access is applied in the strobe cycle or the 4 cycles after it, so none
        meets the recall. A write to the current source's entry suppresses its
        write-back.
-     - ``test=collision``, ``test=projection``
+     - ``test=collision`` (write swept from s - 1 to s + 8),
+       ``test=projection`` (writes 3 to 250 cycles before the recall, and
+       in s + 5)
    * - A1
      - The prefetch register recomputed the projection every cycle, which
        needs a 14 x 25 multiply and two 32-way selections that do not fit one

@@ -5,9 +5,11 @@
 
 import sys
 import traceback
+from fractions import Fraction
 
 from pyxis_model import (ADDRESS_ENTRY, ADDRESS_LIVE, ADDRESS_LOOP, ADDRESS_SCHEDULE,
-                         ADDRESS_STATUS, BLOCK_SAMPLES, STREAMS, PyxisModel, interpolate)
+                         ADDRESS_STATUS, BLOCK_SAMPLES, SAMPLE, STREAMS, PyxisModel,
+                         interpolate)
 
 # LOOP with KP 10, KI 18 and PREAMBLE_LEN 0, so that the loop never acts
 LOOP_WITHOUT_PREAMBLE = 0x0000120A
@@ -171,6 +173,20 @@ def check_strobe_spacing():
     expect(model.access(ADDRESS_STATUS), 0x00010106, "STATUS after clearing")
 
 
+def check_projection_error(weight_bits=SAMPLE.bit_length() - 1):
+    # A frequency of 100.5 LSB is stored as 100, so a returning source is
+    # projected with half an LSB of error per cycle.  The error must stay
+    # within 1/16 sample over 131,072 cycles and half a sample over 2^20
+    # cycles.  At the old weight of 2^-16 the first case is a whole sample off.
+    true_frequency = Fraction(201, 2)
+    stored_frequency = 100
+    weight = Fraction(1, 2 ** weight_bits)
+    for cycles, limit in ((131072, Fraction(1, 16)), (1 << 20, Fraction(1, 2))):
+        error = abs(true_frequency - stored_frequency) * weight * cycles
+        assert error <= limit, (f"projection error {float(error)} samples after {cycles} cycles "
+                                f"at 2^-{weight_bits}, limit {float(limit)}")
+
+
 CHECKS = [
     check_phase_zero_identity,
     check_rounding_ties_up,
@@ -179,6 +195,7 @@ CHECKS = [
     check_range_end_top,
     check_range_end_bottom,
     check_strobe_spacing,
+    check_projection_error,
 ]
 
 

@@ -97,7 +97,6 @@ module pyxis_tr_tb;
   localparam real FABRIC_PERIOD_NS = 2.5;
   localparam int  FABRIC_PERIOD_PS = 2500;
   localparam real EDGE_MARGIN_NS   = 0.06;
-  localparam int  MAX_ERRORS       = 10;
   localparam int  TRACE_LINES      = 16384;
 
   localparam logic [11:0] ADDRESS_ID     = 12'h000;
@@ -119,6 +118,7 @@ module pyxis_tr_tb;
   longint unsigned random_state = 64'h9e37_79b9_7f4a_7c15;
 
   int           error_count  = 0;
+  int           max_errors   = 10;
   int           cycle        = -1;
   real          last_rise_time = 0.0;
   bit           finished     = 1'b0;
@@ -167,7 +167,7 @@ module pyxis_tr_tb;
   endfunction
 
   always @(posedge clk)
-    if (error_count >= MAX_ERRORS)
+    if (error_count >= max_errors)
       finish_run();
 
   // ==========================================================================
@@ -197,8 +197,12 @@ module pyxis_tr_tb;
     return longint'(fabric_origin_ps) + index * FABRIC_PERIOD_PS + spread;
   endfunction
 
+  // The time is copied to a real first, because Verilator 5.046 takes
+  // $realtime in whole nanoseconds inside a product
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
   endfunction
 
   initial begin
@@ -292,14 +296,17 @@ module pyxis_tr_tb;
     while (!reset_time_safe(start, compute, compute_ns, fabric, fabric_ns))
       start += 0.013;
     #(start - $realtime);
+
+    // start, not $realtime: Verilator 5.046 puts $realtime in whole
+    // nanoseconds into an assignment pattern
     if (compute) begin
       rst_n      = 1'b0;
       reset_seen = 1'b1;
-      compute_resets.push_back('{fall: $realtime, rise: 1.0e9});
+      compute_resets.push_back('{fall: start, rise: 1.0e9});
     end
     if (fabric) begin
       fabric_rst_n = 1'b0;
-      fabric_resets.push_back('{fall: $realtime, rise: 1.0e9});
+      fabric_resets.push_back('{fall: start, rise: 1.0e9});
     end
     if (compute && fabric) begin
       first_release = compute_ns < fabric_ns ? compute_ns : fabric_ns;
@@ -376,6 +383,15 @@ module pyxis_tr_tb;
 
   int           switch_slot    = 0;
   int           frame_length   = 32;
+
+  bit           pin_armed      = 1'b0;
+  bit           pin_write      = 1'b0;
+  logic [11:0]  pin_address    = '0;
+  logic [31:0]  pin_data       = '0;
+  int           pin_after      = 0;
+  int           pin_strobe     = -1;
+
+  int           port_range_ends = 0;
 
   // ==========================================================================
   // Figures
@@ -483,6 +499,8 @@ module pyxis_tr_tb;
       for (int s = 0; s < STREAMS; s++)
         last_valid_east.stream[s] = seen[s];
       last_valid_known = 1'b1;
+      if (east_slip === 1'b1 && east_slip_code[1] === 1'b1)
+        port_range_ends++;
     end else begin
       if (east_slip !== 1'b0 || east_slip_code !== 2'd0 || east_slot_start !== 1'b0)
         fail("east_slip, east_slip_code or east_slot_start raised without east_valid");
@@ -602,6 +620,17 @@ module pyxis_tr_tb;
       model_notes = model.model_errors;
     end
 
+    // Pinned access, in cycle s + 5 of the first strobe accepted after it was issued
+    if (pin_armed && model_running)
+      foreach (model.accepted_counter[i])
+        if (pin_armed && model.accepted_counter[i] >= pin_after
+            && model.counter == model.accepted_counter[i] + 5) begin
+          if (pin_write)
+            model.write(pin_address, pin_data, 1'b1);
+          pin_strobe = model.accepted_counter[i];
+          pin_armed  = 1'b0;
+        end
+
     if (read_watch && last_rise_time > read_watch_time && !model.in_recall_window()) begin
       value = model.read(read_watch_address);
       if (read_candidates.size() == 0 || read_candidates[$] != value)
@@ -705,6 +734,11 @@ module pyxis_tr_tb;
     int          counter_address;
     int          counter_done;
   } transfer_t;
+
+  // Bound of the Interface Definition, section 7.2. It holds as well for a
+  // transfer taken while the acknowledge of the one before is returning, for
+  // which the model checks allow 12 because they use a wider clock ratio.
+  localparam int WAIT_LIMIT = 10;
 
   bit bus_busy        = 1'b0;
   bit strobe_at_address = 1'b0;
@@ -818,7 +852,7 @@ module pyxis_tr_tb;
   task automatic judge_transfer(input bit write, input logic [11:0] address,
                                 input logic [31:0] data, input logic [2:0] size,
                                 input transfer_t t, input bit check_read,
-                                output int outcome);
+                                input bit model_write, output int outcome);
     real shadow;
     bit  fabric_at_address;
     bit  fabric_during;
@@ -883,9 +917,11 @@ module pyxis_tr_tb;
         fail($sformatf("transfer to 0x%03h completed with no wait state, so it was not taken", address));
       else if (!t.error) begin
         outcome = OUTCOME_APPLIED;
-        if (write) begin
+        if (write && model_write)
           model.write(address, data);
-        end else if (check_read) begin
+        if (!write && address == ADDRESS_STATUS && t.rdata[1] != t.rdata[2])
+          fail($sformatf("STATUS 0x%08h: FRAME_LOCKED and CURRENT_VALID differ", t.rdata));
+        if (!write && check_read) begin
           foreach (read_candidates[i])
             if (read_candidates[i] == t.rdata)
               found = 1'b1;
@@ -921,6 +957,7 @@ module pyxis_tr_tb;
     bit          back_to_back;
     bit          check;
     bit          hold;
+    bit          pinned;
     int          counter_low;
     int          counter_high;
   } request_t;
@@ -1003,7 +1040,9 @@ module pyxis_tr_tb;
           default:    address = step == 0 ? request.address : stamp_address(source);
         endcase
         ahb_transfer(write, address, data, size, step == 0 && request.back_to_back, t);
-        judge_transfer(write, address, data, size, t, check, outcome);
+        judge_transfer(write, address, data, size, t, check, !(request.pinned && step == 0), outcome);
+        if (request.pinned && step == 0 && outcome != OUTCOME_APPLIED)
+          fail($sformatf("access to 0x%03h pinned to a strobe was not applied", address));
         if (step == 0) begin
           completed_transfer = t;
           completed_outcome  = outcome;
@@ -1052,14 +1091,16 @@ module pyxis_tr_tb;
                              input logic [31:0] data, input logic [2:0] size,
                              input bit back_to_back, input bit check, input bit hold,
                              input logic [31:0] previous_word = '0,
-                             input int counter_low = 0, input int counter_high = 0);
+                             input int counter_low = 0, input int counter_high = 0,
+                             input bit pinned = 1'b0);
     int ticket;
     ticket = requests_issued;
     requests_issued++;
     request_queue.push_back('{kind: kind, address: address, data: data,
                               previous_word: previous_word, size: size,
                               back_to_back: back_to_back, check: check, hold: hold,
-                              counter_low: counter_low, counter_high: counter_high});
+                              pinned: pinned, counter_low: counter_low,
+                              counter_high: counter_high});
     wait (requests_done > ticket);
   endtask
 
@@ -1182,6 +1223,111 @@ module pyxis_tr_tb;
   endtask
 
   // ==========================================================================
+  // Accesses pinned to a strobe, and phase checks
+  // ==========================================================================
+
+  // A strobe captured 3.4 ns after the address edge is accepted 1 or 2 cycles
+  // before the request reaches the compute domain. The access then waits out
+  // the recall window and is applied in cycle s + 5 exactly, which is where
+  // the reference model applies it.
+  localparam real PIN_OFFSET_NS = 3.4;
+
+  function automatic void plan_strobe(real after_time, bit frame, int spacing = 1);
+    strobe_plan.push_back('{spacing: spacing, frame: frame, ignore_hold: 1'b1,
+                            after_time: after_time});
+  endfunction
+
+  function automatic bit next_frame();
+    bit frame;
+    frame       = switch_slot == 0;
+    switch_slot = (switch_slot + 1) % frame_length;
+    return frame;
+  endfunction
+
+  // Address edge of a transfer requested at a falling fabric edge
+  function automatic real next_address_edge();
+    return fabric_next_rise + FABRIC_PERIOD_NS;
+  endfunction
+
+  function automatic longint fabric_rise_after(longint time_ps);
+    longint index;
+    index = (time_ps - fabric_origin_ps) / FABRIC_PERIOD_PS;
+    for (longint i = index - 1; i <= index + 2; i++)
+      if (fabric_rise_ps(i) > time_ps)
+        return fabric_rise_ps(i);
+    return fabric_rise_ps(index + 3);
+  endfunction
+
+  // Strobe time for a transfer requested at a falling fabric edge, so that
+  // the strobe is accepted the given number of cycles after the request is
+  // captured. The request rises at the second fabric edge after the address
+  // edge and passes a two-flop synchronizer. This places a strobe against
+  // a request in a given cycle whatever the phase of the two clocks.
+  function automatic real strobe_after_capture(int offset);
+    longint period;
+    longint origin;
+    longint request_ps;
+    longint first_ps;
+    period     = longint'(clk_period_ps);
+    origin     = longint'(clk_origin_ns * 1000.0);
+    request_ps = now_ps();
+    repeat (4)
+      request_ps = fabric_rise_after(request_ps);
+    first_ps = origin + ((request_ps - origin) / period + 1) * period;
+    return real'(first_ps + longint'(1 + offset) * period - period / 2) / 1000.0;
+  endfunction
+
+  // Access applied in cycle s + 5 of its own strobe. A second strobe can
+  // follow the first by a given spacing; below 8 it is ignored and does not
+  // move the switch.
+  task automatic pinned_access(input bit write, input logic [11:0] address,
+                               input logic [31:0] data, input int follow_spacing = 0);
+    logic [31:0] stamp;
+    repeat (3) @(negedge fabric_clk);
+    pin_armed   = 1'b1;
+    pin_write   = write;
+    pin_address = address;
+    pin_data    = data;
+    pin_after   = model.counter;
+    plan_strobe(next_address_edge() + PIN_OFFSET_NS, next_frame());
+    if (follow_spacing > 0)
+      plan_strobe(0.0, follow_spacing >= 8 ? next_frame() : 1'b0, follow_spacing);
+    bus_request(write ? KIND_WRITE : KIND_READ, address, data, 3'b010, 1'b0, 1'b1, 1'b0,
+                32'b0, 0, 0, 1'b1);
+    if (pin_armed) begin
+      fail($sformatf("access to 0x%03h pinned to a strobe: no strobe accepted", address));
+      pin_armed = 1'b0;
+    end else if (write && address >= 12'h200 && address < 12'h300 && !address[2]) begin
+      reg_read(address + 12'h4, stamp);
+      if (stamp != 32'(pin_strobe + 5))
+        fail($sformatf("STAMP at 0x%03h = %0d, expected %0d, cycle s + 5 of the strobe at %0d",
+                       address + 12'h4, stamp, pin_strobe + 5, pin_strobe));
+    end
+  endtask
+
+  // Accumulator at the load edge L for an entry recalled with its stamp
+  function automatic int recalled_phase(int entry_phase, int entry_freq, int stamp, int load);
+    longint value;
+    value = (longint'(entry_phase) << 15)
+            + longint'(entry_freq) * longint'((load - stamp) & PHASE_MASK);
+    return (1 << 24) | int'(value & 64'h3f_ffff);
+  endfunction
+
+  // LIVE against an accumulator that moves by freq every cycle after the
+  // load (loop idle), read in one of the cycles first to last
+  function automatic void check_live(string what, logic [31:0] live, int phase_at_load,
+                                     int freq, int load, int first, int last);
+    longint phase;
+    for (int n = (first > load ? first : load); n <= last; n++) begin
+      phase = longint'(phase_at_load) + longint'(freq) * longint'(n - load);
+      if (live == {2'b00, 14'(freq), 6'b0, 10'(phase >> 15)})
+        return;
+    end
+    fail($sformatf("%s: LIVE 0x%08h, expected phase 0x%03h and frequency %0d from the load at counter %0d",
+                   what, live, phase_at_load >> 15, freq, load));
+  endfunction
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
 
@@ -1261,11 +1407,30 @@ module pyxis_tr_tb;
              trace_name, trace_length, trace_checked, trace_disagree);
   endtask
 
+  int          frame_source [20];
+  logic [31:0] frame_word   [20];
+  int          frame_stamp  [20];
+
+  // Schedule and entries of a 20-slot frame, with the stamps read back
+  task automatic write_frame();
+    for (int slot = 0; slot < 20; slot++) begin
+      frame_source[slot] = (3 * slot + 5) % 32;
+      frame_word[slot]   = entry_word(random_range(0, 1023), random_range(-3000, 3000));
+      write_schedule(slot, frame_source[slot]);
+      write_entry_word(frame_source[slot], frame_word[slot]);
+      frame_stamp[slot] = model.entry_stamp[frame_source[slot]];
+    end
+  endtask
+
   // Compute reset alone: in mid-traffic, at minimum length during a write,
   // the pointer following slot_frame again, and accesses right after
   task automatic test_reset_compute();
     transfer_t t;
     int outcome;
+    logic [31:0] value;
+    logic [11:0] address;
+    int load;
+    int source;
     start_with_reset();
     frame_length = 8;
     for (int slot = 0; slot < 8; slot++)
@@ -1330,6 +1495,91 @@ module pyxis_tr_tb;
     end
     run_slots(10, 40, 80);
     expect_count("slot starts", model.slot_starts, 20);
+
+    // Minimum-length reset starting in each of the three fabric cycles after
+    // the address phase of a CTRL or ENTRY write, at six phases of each
+    traffic_percent = 0;
+    for (int k = 0; k < 18; k++) begin
+      address = k % 2 == 0 ? ADDRESS_CTRL : entry_address(k);
+      strobe_hold++;
+      fork
+        reg_write(address, k % 2 == 0 ? 32'h0 : entry_word(100 + k, 300 * k - 2500), t, outcome);
+        begin
+          @(negedge fabric_clk);
+          #(1.25 + 2.5 * (k % 3) + 0.15 + 0.41 * (k / 3));
+          pulse_reset(1'b1, 10.0, 1'b0, 0.0);
+        end
+      join
+      strobe_hold--;
+      if (!t.error)
+        fail($sformatf("write to 0x%03h cut by rst_n in data-phase cycle %0d ended with OKAY",
+                       address, k % 3 + 1));
+      repeat (6) @(negedge fabric_clk);
+      reg_read(ADDRESS_ID, value);
+      if (value !== ID_VALUE)
+        fail($sformatf("ID reads 0x%08h in the first read after the reset that cut a write", value));
+      reg_read(address, value);
+      if (value !== (k % 2 == 0 ? 32'h1 : 32'h0))
+        fail($sformatf("0x%03h reads 0x%08h after the reset that cut its write", address, value));
+
+      // STATUS read swept across the first frame strobe
+      switch_slot = 0;
+      @(negedge fabric_clk);
+      plan_strobe(next_address_edge() - 0.5 + 0.55 * k, next_frame());
+      read(ADDRESS_STATUS);
+      cycles(10);
+    end
+
+    // Reset in slot 16 of a 20-slot frame. Slots 17 to 19 follow without
+    // slot_frame and recall nothing, then slot 0 realigns the pointer.
+    // Traffic runs only in the slots, to keep the run short.
+    frame_length = 20;
+    switch_slot  = 0;
+    write_frame();
+    traffic_percent = 100;
+    run_slots(17, 20, 30);
+    pulse_reset(1'b1, 10.0, 1'b0, 0.0);
+    traffic_percent = 0;
+    repeat (6) @(negedge fabric_clk);
+    write_frame();
+    traffic_percent = 100;
+    for (int slot = 17; slot < 20; slot++) begin
+      queue_slot(1);
+      wait_strobes();
+      cycles(12);
+      reg_read(ADDRESS_STATUS, value);
+      if (value[2:1] != 2'b00)
+        fail($sformatf("STATUS 0x%08h after the strobe of slot %0d, before any slot_frame", value, slot));
+    end
+    traffic_percent = 0;
+    for (int slot = 0; slot < 20; slot++) begin
+      reg_read(entry_address(frame_source[slot]), value);
+      if (value != frame_word[slot])
+        fail($sformatf("ENTRY[%0d] = 0x%08h, written 0x%08h, changed before the frame marker",
+                       frame_source[slot], value, frame_word[slot]));
+    end
+    traffic_percent = 100;
+    for (int slot = 0; slot < 4; slot++) begin
+      pinned_access(1'b0, ADDRESS_LIVE, 32'b0);
+      load   = pin_strobe + 5;
+      source = frame_source[slot];
+      check_live($sformatf("slot %0d, source %0d", slot, source), completed_rdata,
+                 recalled_phase(frame_word[slot][9:0], sign_extend_14(frame_word[slot][29:16]),
+                                frame_stamp[slot], load),
+                 sign_extend_14(frame_word[slot][29:16]), load, load, load);
+      reg_read(ADDRESS_STATUS, value);
+      if (value[2:1] != 2'b11 || value[12:8] != 5'(source) || value[20:16] != 5'(slot))
+        fail($sformatf("STATUS 0x%08h in slot %0d, expected source %0d, valid and locked",
+                       value, slot, source));
+      if (slot > 0) begin
+        reg_read(stamp_address(frame_source[slot - 1]), value);
+        if (value != 32'(load - 1))
+          fail($sformatf("STAMP[%0d] = %0d, expected the write-back stamp %0d",
+                         frame_source[slot - 1], value, load - 1));
+      end
+      cycles(20);
+    end
+    run_slots(4, 20, 40);
   endtask
 
   // Fabric reset alone: compute keeps running, a cut write lands whole or not
@@ -1338,7 +1588,10 @@ module pyxis_tr_tb;
     int outcome;
     logic [31:0] previous_word;
     logic [31:0] written;
+    logic [31:0] value;
     int source;
+    int cut_source  [6] = '{8, 9, 11, 12, 14, 15};
+    int read_source [6] = '{2, 3, 5, 6, 17, 18};
     start_with_reset();
     frame_length = 8;
     for (int slot = 0; slot < 8; slot++)
@@ -1371,6 +1624,42 @@ module pyxis_tr_tb;
     join
     cycles(10);
     read(schedule_address(2));
+
+    // Reset one fabric cycle after the request rises, with the write held by
+    // a strobe accepted as the request arrives. The read taken at the third
+    // fabric edge after the reset must return its own entry.
+    foreach (read_source[k])
+      write_entry(read_source[k], 40 * k + 7, 500 * k - 1300);
+    for (int k = 0; k < 6; k++) begin
+      source        = cut_source[k];
+      previous_word = model.read(entry_address(source));
+      written       = entry_word(random_range(0, 1023), random_range(-4000, 4000));
+      if (written == previous_word)
+        written ^= 32'h1;
+      repeat (3) @(negedge fabric_clk);
+      strobe_hold++;
+      plan_strobe(strobe_after_capture(k % 2), next_frame());
+      fork
+        reg_write(entry_address(source), written, t, outcome);
+        begin
+          @(negedge fabric_clk);
+          #(1.25 + 7.6 + 0.9 * (k / 3));
+          pulse_reset(1'b0, 0.0, 1'b1, 20.0);
+        end
+      join
+      @(posedge fabric_clk);
+      @(posedge fabric_clk);
+      @(negedge fabric_clk);
+      reg_read(entry_address(read_source[k]), value, 1'b1, 3'b010, 1'b1);
+      if (completed_transfer.waits == 0 || completed_transfer.error
+          || value != model.read(entry_address(read_source[k])))
+        fail($sformatf("read of ENTRY[%0d] at the third fabric edge after reset: 0x%08h with %0d wait states and hresp %0b, expected 0x%08h",
+                       read_source[k], value, completed_transfer.waits, completed_transfer.error,
+                       model.read(entry_address(read_source[k]))));
+      settle_cut_write(source, previous_word, written, t, outcome);
+      strobe_hold--;
+      read(entry_address(source));
+    end
 
     // Minimum-length fabric reset in each phase of a write handshake
     for (int k = 0; k < 20; k++) begin
@@ -1481,9 +1770,15 @@ module pyxis_tr_tb;
     run_slots(6, 30, 60);
   endtask
 
-  // Both range ends from large recalled frequencies, then the loop driven
-  // into frequency saturation
+  // Both range ends from large recalled frequencies, the loop driven into
+  // frequency saturation, and slot starts recentred from a low phase
   task automatic test_range();
+    int stamp;
+    int load;
+    int next_load;
+    int start_phase;
+    int drifted;
+    int range_ends;
     start_with_reset();
     frame_length = 3;
     write(ADDRESS_LOOP, {8'd0, 3'b0, 5'd18, 3'b0, 5'd10});
@@ -1522,11 +1817,62 @@ module pyxis_tr_tb;
     expect_count("frequency at -8191", model.freq_at_low, 1);
     for (int code = 0; code < 4; code++)
       expect_count($sformatf("slip code %0d", code), model.slips[code], 1);
+
+    // Phase of 0.25 samples with F = -200 recalled about 1,920 cycles after
+    // its write, so at 8.07 samples, then the same source continued at 7.87,
+    // which is recentred to 9.87. Neither slot of 2,000 cycles may repeat or
+    // drop a symbol.
+    traffic_percent = 0;
+    cycles(20);
+    write(ADDRESS_LOOP, {8'd0, 3'b0, 5'd18, 3'b0, 5'd10});
+    frame_length = 1;
+    switch_slot  = 0;
+    write_schedule(0, 6);
+    write_entry(6, 16, -200);
+    stamp = model.entry_stamp[6];
+    cycles(1900);
+
+    // Traffic starts with the load, so that the range ends of the slot
+    // before are not counted
+    fork
+      pinned_access(1'b0, ADDRESS_LIVE, 32'b0);
+      begin
+        wait (pin_armed);
+        wait (!pin_armed);
+        range_ends      = port_range_ends;
+        traffic_percent = 100;
+      end
+    join
+    load        = pin_strobe + 5;
+    start_phase = recalled_phase(16, -200, stamp, load);
+    check_live("load of 0.25 samples with F = -200", completed_rdata, start_phase, -200,
+               load, load, load);
+    cycles(2000);
+    pinned_access(1'b0, ADDRESS_LIVE, 32'b0);
+    next_load = pin_strobe + 5;
+    drifted   = start_phase - 200 * (next_load - load);
+    check_live("continue of the same source", completed_rdata, (1 << 24) | (drifted & 32'h3f_ffff),
+               -200, next_load, next_load, next_load);
+    cycles(2000);
+    traffic_percent = 0;
+    cycles(10);
+    if (port_range_ends != range_ends)
+      fail($sformatf("%0d symbols repeated or dropped in slots that start recentred",
+                     port_range_ends - range_ends));
   endtask
 
-  // Projection over varied absences, from write-backs and software stamps
+  // Projection over varied absences, from write-backs and software stamps,
+  // and from entry writes close to the recall
   task automatic test_projection();
     int order [7] = '{3, 9, 3, 17, 9, 25, 3};
+    int distance [6] = '{3, 4, 6, 11, 40, 250};
+    int freq [6] = '{2900, -3100, 1700, -2600, 3900, -1200};
+    logic [31:0] word;
+    logic [31:0] value;
+    logic [31:0] old_word;
+    logic [31:0] old_stamp;
+    int stamp;
+    int load;
     start_with_reset();
     frame_length = 7;
     write(ADDRESS_LOOP, {8'd6, 3'b0, 5'd18, 3'b0, 5'd10});
@@ -1552,10 +1898,74 @@ module pyxis_tr_tb;
     cycles(300);
     expect_count("loads", model.loads, 20);
     expect_count("write-backs", model.write_backs, 20);
+
+    // Entry writes at several distances before the strobe that recalls the
+    // source, with the loop idle so that LIVE follows the loaded frequency
+    write(ADDRESS_LOOP, {8'd0, 3'b0, 5'd18, 3'b0, 5'd10});
+    frame_length = 2;
+    switch_slot  = 0;
+    write_schedule(0, 20);
+    write_schedule(1, 21);
+    write_entry(21, 300, 900);
+    queue_slot(1);
+    wait_strobes();
+    cycles(20);
+    foreach (distance[k]) begin
+      word = entry_word(random_range(0, 1023), freq[k]);
+      pinned_access(1'b1, entry_address(20), word, 5 + distance[k]);
+      stamp = pin_strobe + 5;
+      wait_strobes();
+      cycles(12);
+      load = model.accepted_counter[$] + 5;
+      reg_read(ADDRESS_LIVE, value);
+      check_live($sformatf("recall %0d cycles after the write", distance[k]), value,
+                 recalled_phase(word[9:0], freq[k], stamp, load), freq[k], load,
+                 completed_transfer.counter_address, completed_transfer.counter_done);
+      cycles(10);
+    end
+
+    // Write applied in cycle s + 5 of the strobe that recalls the source.
+    // That recall uses the old entry, the write-back at the end of the slot
+    // is skipped, and the next recall loads the written values.
+    queue_slot(1);
+    wait_strobes();
+    cycles(20);
+    reg_read(entry_address(20), old_word);
+    reg_read(stamp_address(20), old_stamp);
+    word = entry_word(77, -2222);
+    pinned_access(1'b1, entry_address(20), word);
+    stamp = pin_strobe + 5;
+    reg_read(ADDRESS_LIVE, value);
+    check_live("recall before a write in cycle s + 5", value,
+               recalled_phase(old_word[9:0], sign_extend_14(old_word[29:16]), old_stamp, stamp),
+               sign_extend_14(old_word[29:16]), stamp,
+               completed_transfer.counter_address, completed_transfer.counter_done);
+    queue_slot(1);
+    wait_strobes();
+    cycles(20);
+    reg_read(entry_address(20), value);
+    if (value != word)
+      fail($sformatf("ENTRY[20] = 0x%08h, written 0x%08h during its slot", value, word));
+    reg_read(stamp_address(20), value);
+    if (value != 32'(stamp))
+      fail($sformatf("STAMP[20] = %0d, written in cycle %0d", value, stamp));
+    queue_slot(1);
+    wait_strobes();
+    cycles(12);
+    load = model.accepted_counter[$] + 5;
+    reg_read(ADDRESS_LIVE, value);
+    check_live("recall after a write in cycle s + 5", value,
+               recalled_phase(77, -2222, stamp, load), -2222, load,
+               completed_transfer.counter_address, completed_transfer.counter_done);
   endtask
 
-  // Schedule and cache writes against the recall and the write-back
+  // Schedule, cache and STATUS writes against the recall and the write-back
   task automatic test_collision();
+    logic [31:0] word;
+    logic [31:0] value;
+    int offset;
+    int load;
+    int applied_at [10] = '{default: 0};
     start_with_reset();
     frame_length = 4;
     switch_slot  = 3;
@@ -1640,6 +2050,60 @@ module pyxis_tr_tb;
       read(schedule_address(i));
     read(ADDRESS_STATUS);
     expect_count("loads", model.loads, 6);
+
+    // Entry write of the outgoing source with the strobe swept across the
+    // handshake, so that the write arrives in each cycle from s - 2 to s + 9.
+    // Arrivals in s to s + 4 wait for s + 5.
+    write(ADDRESS_LOOP, {8'd0, 3'b0, 5'd18, 3'b0, 5'd10});
+    frame_length = 2;
+    switch_slot  = 0;
+    write_schedule(0, 14);
+    write_schedule(1, 15);
+    write_entry(15, 700, -1500);
+    queue_slot(1);
+    wait_strobes();
+    cycles(20);
+    for (int arrival = -2; arrival <= 9; arrival++) begin
+      word = entry_word(random_range(0, 1023), random_range(-3000, 3000));
+      repeat (3) @(negedge fabric_clk);
+      plan_strobe(strobe_after_capture(1 - arrival), next_frame());
+      write_entry_word(14, word);
+      offset = model.entry_stamp[14] - model.accepted_counter[$];
+      if (offset >= 0 && offset <= 4)
+        fail($sformatf("ENTRY[14] write applied in cycle s + %0d, inside the recall window", offset));
+      else if (offset >= -1 && offset <= 8)
+        applied_at[offset + 1]++;
+      reg_read(entry_address(14), value);
+      if (value != word)
+        fail($sformatf("ENTRY[14] = 0x%08h after a write of 0x%08h applied %0d cycles after the strobe",
+                       value, word, offset));
+      read(ADDRESS_STATUS);
+
+      // Next recall of source 14
+      pinned_access(1'b0, ADDRESS_LIVE, 32'b0);
+      load = pin_strobe + 5;
+      check_live($sformatf("recall after a write applied %0d cycles after the strobe", offset),
+                 completed_rdata,
+                 recalled_phase(word[9:0], sign_extend_14(word[29:16]), model.entry_stamp[14], load),
+                 sign_extend_14(word[29:16]), load, load, load);
+      cycles(10);
+    end
+    foreach (applied_at[i])
+      if ((i == 0 || i >= 6) && applied_at[i] == 0)
+        fail($sformatf("no write of the sweep was applied %0d cycles after the strobe", i - 1));
+
+    // Ignored strobe and a write of 1 to STROBE_ERROR, both in cycle s + 5.
+    // The entry write first shows that a pinned write lands in s + 5.
+    write(ADDRESS_STATUS, 32'h1);
+    read(ADDRESS_STATUS);
+    pinned_access(1'b1, entry_address(16), entry_word(321, 654), 5);
+    write(ADDRESS_STATUS, 32'h1);
+    read(ADDRESS_STATUS);
+    pinned_access(1'b1, ADDRESS_STATUS, 32'h1, 5);
+    reg_read(ADDRESS_STATUS, value);
+    if (value[0] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h: a clear in the cycle of an ignored strobe won", value));
+    expect_count("strobe errors", model.strobe_errors, 2);
   endtask
 
   // Strobe spacing, STROBE_ERROR, equal consecutive sources, frames of one slot
@@ -1698,12 +2162,13 @@ module pyxis_tr_tb;
     expect_count("continues", model.continues, 10);
   endtask
 
-  // Register map, AHB-Lite responses, lane enable and output hold
+  // Register map, AHB-Lite responses and wait states, lane enable and output hold
   task automatic test_registers();
     transfer_t t;
     int outcome;
     logic [31:0] value;
     logic [11:0] unmapped [8] = '{12'h014, 12'h0fc, 12'h180, 12'h1fc, 12'h300, 12'h7f0, 12'h800, 12'hffc};
+    int longest_wait;
     start_with_reset();
 
     // Reset values
@@ -1772,6 +2237,25 @@ module pyxis_tr_tb;
     reg_read(ADDRESS_LOOP, value, 1'b1, 3'b010, 1'b1);
     strobe_hold--;
 
+    // Second of two back-to-back transfers with a strobe accepted as its
+    // request is captured, swept over the cycles in which that can happen.
+    // It may take at most 10 wait states (WAIT_LIMIT).
+    longest_wait = 0;
+    for (int k = 0; k < 20; k++) begin
+      repeat (3) @(negedge fabric_clk);
+      reg_write(schedule_address(23), 32'(k), t, outcome);
+      plan_strobe(fabric_next_rise + 4.0 + 0.45 * k, 1'b0);
+      reg_write(schedule_address(24), 32'(k + 1), t, outcome, 3'b010, 1'b1);
+      if (t.waits > WAIT_LIMIT)
+        fail($sformatf("back-to-back write with a strobe: %0d wait states, at most %0d allowed",
+                       t.waits, WAIT_LIMIT));
+      if (t.waits > longest_wait)
+        longest_wait = t.waits;
+    end
+    $display("wait states of a back-to-back transfer held by a strobe: at most %0d", longest_wait);
+    read(schedule_address(23));
+    read(schedule_address(24));
+
     // Address phases that are not taken: idle, busy, another slave, hready low
     @(negedge fabric_clk);
     for (int i = 0; i < 4; i++) begin
@@ -1837,6 +2321,8 @@ module pyxis_tr_tb;
       test_name = "workload";
     if ($value$plusargs("seed=%d", seed) == 0)
       seed = 1;
+    if ($value$plusargs("max_errors=%d", max_errors) == 0)
+      max_errors = 10;
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h2545_f491_4f6c_dd1d);
     void'(random32());
     $display("pyxis_tr_tb: test %s, seed %0d, clk period %0d ps", test_name, seed, clk_period_ps);

@@ -563,7 +563,9 @@ package pyxis_tr_tb_model_pkg;
       endcase
     endfunction
 
-    function void write(logic [11:0] address, logic [31:0] data);
+    // The stamp is the counter of this cycle when the bench knows that the
+    // write is applied now, else it stays open until STAMP is read back
+    function void write(logic [11:0] address, logic [31:0] data, bit applied_now = 1'b0);
       int index;
       if (address >= 12'h100 && address < 12'h180) begin
         index = (address - 12'h100) >> 2;
@@ -573,8 +575,8 @@ package pyxis_tr_tb_model_pkg;
           index = (address - 12'h200) >> 3;
           entry_phase[index]   = int'(data[9:0]);
           entry_freq[index]    = sign_extend_14(int'(data[29:16]));
-          entry_stamp[index]   = 0;
-          stamp_unknown[index] = 1'b1;
+          entry_stamp[index]   = applied_now ? counter : 0;
+          stamp_unknown[index] = !applied_now;
           if (index == current_source)
             software_mark = 1'b1;
         end
