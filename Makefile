@@ -11,7 +11,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 .DEFAULT_GOAL := tile
 
-.PHONY: tile tile-synth tile-floorplan tile-place tile-views tile-check tile-early check-floorplan-bad
+.PHONY: tile-image tile tile-synth tile-floorplan tile-place tile-views tile-check tile-early check-floorplan-bad
 .PHONY: check-flow-bad check-unconstrained-bad check-unmatched-bad check-supplies-bad
 .PHONY: ci ci-model ci-tile-signoff ci-top-signoff ci-tile-early ci-top-early FORCE
 .DELETE_ON_ERROR:
@@ -96,7 +96,7 @@ TILE_VIEWS    := $(TILE)/views/pyxis_tile.lef $(foreach corner,ss tt ff,$(TILE)/
 TILE_REPORTS  := $(TILE)/reports/placed_metrics_ss.txt $(TILE)/reports/placed_metrics_ff.txt
 TILE_STAMPS   := $(TILE)/stamps
 
-tile: tile-place tile-views
+tile: tile-place tile-views tile-image
 
 tile-synth: $(TILE)/1_synth.v
 
@@ -105,6 +105,12 @@ tile-floorplan: $(TILE)/3_pdn.odb
 tile-place: $(TILE)/7_placed.odb $(TILE_REPORTS)
 
 tile-views: $(TILE_VIEWS)
+
+tile-image: $(TILE)/7_placed.png
+
+# A picture is cheap to redo, so it follows the checkpoint's date alone.
+$(TILE)/7_placed.png: $(TILE)/7_placed.odb flow/image.tcl
+	$(call run_openroad,pyxis_tile,image,flow/image.tcl,QT_QPA_PLATFORM=offscreen)
 
 .PRECIOUS: $(TILE)/settings/%.tcl
 $(TILE)/settings/%.tcl: $(TILE_SETTINGS)
