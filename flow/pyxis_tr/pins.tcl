@@ -1,0 +1,136 @@
+# ============================================================================
+# pins.tcl  West, east and north pins of the top
+# ============================================================================
+
+# Port names of a pattern, buses in bit order
+proc port_bits {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    set name [get_full_name $port]
+    set index 0
+    regexp {\[(\d+)\]$} $name -> index
+    lappend names [list $index $name]
+  }
+  set ordered {}
+  foreach pair [lsort -integer -index 0 [lsort -index 1 $names]] {
+    lappend ordered [lindex $pair 1]
+  }
+  return $ordered
+}
+
+# Track coordinates of a layer across the pin edge, in um
+proc layer_tracks {layer_name} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid  [$block findTrackGrid $layer]
+  set dbu   [$block getDbUnitsPerMicron]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set coordinates [$grid getGridY]
+  } else {
+    set coordinates [$grid getGridX]
+  }
+  set tracks {}
+  foreach coordinate $coordinates {
+    lappend tracks [expr {double($coordinate) / $dbu}]
+  }
+  return [lsort -real -unique $tracks]
+}
+
+proc nearest_track {tracks target} {
+  set best [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $target) < abs($best - $target)} {
+      set best $track
+    }
+  }
+  return $best
+}
+
+# Spread the pins evenly over a span of the edge, alternating the two layers,
+# west to east on the north edge and north to south on the others.
+# Neighbours on one layer stay at least two steps apart, so no two of them
+# can snap to the same track.
+proc spread_pins {order edge layers span_start span_end} {
+  global die_width die_height pin_length
+  set count [llength $order]
+  set step  [expr {($span_end - $span_start) / $count}]
+  set tracks {}
+  foreach layer $layers {
+    lappend tracks [layer_tracks $layer]
+    set pitch [[[ord::get_db_tech] findLayer $layer] getPitch]
+    if {2 * $step * [[ord::get_db_block] getDbUnitsPerMicron] <= $pitch} {
+      error "pins: $count pins do not fit [format %.2f [expr {$span_end - $span_start}]] um of the $edge edge"
+    }
+  }
+  set index 0
+  foreach name $order {
+    set slot   [expr {$index % [llength $layers]}]
+    set layer  [lindex $layers $slot]
+    set width  [expr {double([[[ord::get_db_tech] findLayer $layer] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    if {$edge eq "north"} {
+      set target [expr {$span_start + ($index + 0.5) * $step}]
+    } else {
+      set target [expr {$span_end - ($index + 0.5) * $step}]
+    }
+    set along  [nearest_track [lindex $tracks $slot] $target]
+    switch $edge {
+      west  { set location [list [expr {$pin_length / 2}] $along]; set size [list $pin_length $width] }
+      east  { set location [list [expr {$die_width - $pin_length / 2}] $along]; set size [list $pin_length $width] }
+      north { set location [list $along [expr {$die_height - $pin_length / 2}]]; set size [list $width $pin_length] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    incr index
+  }
+}
+
+# ============================================================================
+# Pin order
+# ============================================================================
+
+# West and east pins run north to south by stream, XI first, with the valid
+# and slot flags between the X and Y streams. North pins run west to east,
+# with the clocks and resets near the middle of the central channel.
+set west_order [concat \
+  [port_bits west_xi*] [port_bits west_xq*] [port_bits west_valid] \
+  [port_bits west_yi*] [port_bits west_yq*]]
+
+set east_order [concat \
+  [port_bits east_xi*] [port_bits east_xq*] \
+  [port_bits east_valid] [port_bits east_slip] [port_bits east_slip_code*] [port_bits east_slot_start] \
+  [port_bits east_yi*] [port_bits east_yq*]]
+
+set ahb_inputs [concat \
+  [port_bits hsel] [port_bits haddr*] [port_bits htrans*] [port_bits hwrite] \
+  [port_bits hsize*] [port_bits hburst*] [port_bits hprot*] [port_bits hmastlock] \
+  [port_bits hready] [port_bits hwdata*]]
+set ahb_outputs [concat [port_bits hreadyout] [port_bits hresp] [port_bits hrdata*]]
+
+set north_order [concat \
+  [port_bits scan_in*] [port_bits scan_en] $ahb_inputs \
+  [port_bits fabric_clk] [port_bits fabric_rst_n] [port_bits clk] [port_bits rst_n] \
+  [port_bits slot_*] $ahb_outputs [port_bits scan_out*]]
+
+set placed [lsort [concat $west_order $east_order $north_order]]
+foreach port [get_ports *] {
+  if {[lsearch -sorted $placed [get_full_name $port]] < 0} {
+    error "pins: port [get_full_name $port] has no place in the pin order"
+  }
+}
+if {[llength $placed] != [llength [lsort -unique $placed]]} {
+  error "pins: a port is listed twice"
+}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# West and east pins face the spine, inside its height less the tile halo.
+set spine_bottom [expr {$south_edge + $tile_height + $macro_halo}]
+set spine_top    [expr {$north_row - $macro_halo}]
+spread_pins $west_order west $west_layers $spine_bottom $spine_top
+spread_pins $east_order east $east_layers $spine_bottom $spine_top
+
+# North pins sit in a window centred on the central channel.
+set centre [expr {$west_edge + ($tile_columns / 2) * $column_pitch - $channel / 2}]
+set half   [expr {$north_window * $channel / 2}]
+spread_pins $north_order north $north_layers [expr {$centre - $half}] [expr {$centre + $half}]

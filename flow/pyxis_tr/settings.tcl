@@ -1,0 +1,141 @@
+# ============================================================================
+# settings.tcl  Top-level flow settings by stage
+# ============================================================================
+
+# ============================================================================
+# Level
+# ============================================================================
+
+set design_top   pyxis_tr
+set rtl_files    [lsort [glob rtl/*.sv]]
+set rtl_includes {rtl}
+set clock_period 941
+set thread_count 6
+set site         asap7sc7p5t
+set flop_vt      LVT
+set func_sdc     constraints/pyxis_tr/func.sdc
+
+# ============================================================================
+# Tile views
+# ============================================================================
+
+# Copies of the placed tile's abstract, Liberty and netlist, which make
+# renews only when their content changes
+set tile_master  pyxis_tile
+set tile_views   build/pyxis_tr/tile
+set tile_netlist $tile_views/pyxis_tile.v
+set tile_lef     $tile_views/pyxis_tile.lef
+set tile_lib     [dict create \
+  SS $tile_views/pyxis_tile_ss.lib \
+  TT $tile_views/pyxis_tile_tt.lib \
+  FF $tile_views/pyxis_tile_ff.lib]
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# DFFASRHQNx1 stays usable, because the reset synchronizers need it.
+set synth_vts      {LVT RVT}
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+
+# Delay-oriented ABC script, with no adder map ahead of it
+set abc_script {
+  &get -n
+  &st
+  &dch
+  &nf
+  &st
+  &syn2
+  &if -g -K 6
+  &synch2
+  &nf
+  &st
+  &syn2
+  &if -g -K 6
+  &synch2
+  &nf
+  &put
+  buffer -c
+  topo
+  stime -c
+  upsize -c
+  dnsize -c
+}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Tile columns run west to east, and the spine runs between the two rows.
+set tile_columns  8
+set channel_width 8.0
+set channel_limit 10.0
+set spine_height  55.0
+set edge_margin   4.0
+set macro_halo    1.0
+
+# Tiles step on 0.432 um in x (8 sites, 9 M5 tracks) and 0.54 um in y (2 rows),
+# so that every tile pin lands on a top M5 track in either orientation.
+set macro_step_x 0.432
+set macro_step_y 0.54
+
+set west_layers  {M4 M6}
+set east_layers  {M4 M6}
+set north_layers {M5 M7}
+set pin_length   0.240
+
+# North pins span this many channel widths, centred on the central channel
+set north_window 3.0
+
+# Port registers by instance name, held at their own end of the spine
+set west_port_registers {block_samples* block_valid*}
+set east_port_registers {east_*}
+set port_region_width   20.0
+
+set tap_cell     TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_layers {M1 M2}
+set rail_width  0.018
+set rail_pitch  0.54
+
+# layer width spacing pitch offset
+set straps {
+  {M5 0.12  0.072 5.4  0.300}
+  {M6 0.288 0.096 5.4  0.513}
+  {M7 0.544 0.096 10.8 1.000}
+}
+set grid_connects  {{M1 M2} {M2 M5} {M5 M6} {M6 M7}}
+set tile_connects  {{M5 M6}}
+set top_cut_pitch  {0.34 0.08}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_enable_port scan_en
+set scan_in_port     scan_in
+set scan_out_port    scan_out
+set chain_density    0.60
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set min_routing_layer M2
+set max_routing_layer M7
+set place_density     0.60
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+set repair_vts             {LVT RVT}
+set repair_corners         {SS FF}
+set setup_margin           0
+set hold_margin            0
+set max_repair_utilization 70

@@ -1,0 +1,137 @@
+# ============================================================================
+# pyxis_tr.toml  Sign-off configuration of the Pyxis-TR top
+# ============================================================================
+
+include  = "signoff/pyxis_tr.limits.toml"
+design   = "designs/pyxis_tr.json"
+patience = 3
+
+[files]
+synth = "build/pyxis_tr/1_synth.v"
+odb   = "build/pyxis_tr/final.odb"
+gds   = "build/pyxis_tr/final.gds"
+
+# ============================================================================
+# Hardened tile
+# ============================================================================
+
+[[macro]]
+name = "pyxis_tile"
+lef  = "build/pyxis_tile/views/pyxis_tile.lef"
+gds  = "build/pyxis_tile/final.gds"
+lib  = { slow = "build/pyxis_tile/views/pyxis_tile_ss.lib", typical = "build/pyxis_tile/views/pyxis_tile_tt.lib", fast = "build/pyxis_tile/views/pyxis_tile_ff.lib" }
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pyxis_tr/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pyxis_tr/shift.sdc"]
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "fabric_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, released through the two-flop reset_sync of each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "fabric_rst_n"]
+modes  = ["shift"]
+reason = "scan_en holds every reset_sync output inactive during shift, so the raw resets reach no chain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.request"]
+to     = ["u_control.u_request_sync.first_stage*"]
+reason = "four-phase request from the fabric domain into the compute domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.acknowledge"]
+to     = ["u_control.u_acknowledge_sync.first_stage*"]
+reason = "four-phase acknowledge from the compute domain back to the fabric domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.request_address*", "u_control.request_write*", "u_control.request_data*"]
+reason = "held while the request is high, and sampled only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.read_data*"]
+reason = "held until the request falls, and sampled only after the synchronized acknowledge"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops and stitched after the floorplan; the RTL ties scan_out low and leaves scan_in unread"
+
+# ============================================================================
+# Port drivers, loads and scan budgets
+# ============================================================================
+
+[[timing.port]]
+name   = ["clk", "fabric_clk", "west_*", "slot_*", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hburst*", "hprot*", "hmastlock", "hready", "hwdata*", "scan_en", "scan_in*", "rst_n", "fabric_rst_n"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name    = ["east_*", "hreadyout", "hresp", "hrdata*", "scan_out*"]
+load_ff = 3
+
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.376]            # 40% of the compute period
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.376]
+
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["shift"]
+input_ns = [0.0, 4.0]              # 40% of the shift period
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+
+# Shift mode keeps the functional budgets on the functional ports, which the
+# tester does not drive while shifting.
+[[timing.port]]
+name     = ["west_*"]
+modes    = ["shift"]
+input_ns = [0.0, 0.42]
+
+[[timing.port]]
+name      = ["east_*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name     = ["slot_*"]
+modes    = ["shift"]
+input_ns = [0.0, 0.33]
+
+[[timing.port]]
+name      = ["h*"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.25]
+output_ns = [0.0, 1.25]
