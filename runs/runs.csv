@@ -7,5 +7,7 @@ tile-p5,uncommitted,pyxis_tile,placed,13.0,0.0,4.9,0,-,1277.4,9142,1.4,57.1
 tile-p6,uncommitted,pyxis_tile,placed,11.8,0.0,4.8,0,-,1273.4,9078,1.1,56.9
 tile-p7,uncommitted,pyxis_tile,placed,23.5,0.0,4.8,0,-,1296.5,9443,0.0,55.8
 tile-p8,uncommitted,pyxis_tile,placed,37.1,0.0,5.0,0,-,-,9431,0.0,55.7
-tile-p9,uncommitted,pyxis_tile,placed,54.0,0.0,5.0,0,-,1423.9,10534,0.0,57.7
-tile-p10,uncommitted,pyxis_tile,placed,54.0,0.0,5.0,0,-,1423.9,10534,0.0,57.7
+tile-p9,ce4e476,pyxis_tile,placed,54.0,0.0,5.0,0,-,1423.9,10534,0.0,57.7
+tile-p10,ce4e476,pyxis_tile,placed,54.0,0.0,5.0,0,-,1423.9,10534,0.0,57.7
+top-p1,uncommitted,pyxis_tr,placed,-0.8,-0.8,3.8,-,-,5340.0,35968,0.0,-
+top-p2,0902fd3,pyxis_tr,placed,-23.5,-205.6,7.7,-,-,5669.6,37618,0.0,-
