@@ -93,9 +93,11 @@ following table.
        levels, 963 ps in LVT against about 862 ps available, while the result
        stage used about 480 ps.
      - serious
-     - The compressor tree is split between the product and result stages and
-       held in carry-save form between them.
-     - Placed timing of the tile at SS, with the SLVT share
+     - The coefficient ROM holds Booth selects, so each output has 16 rows.
+       The product stage reduces them to two carry-save rows and the result
+       stage does the carry-propagate add, rounding and saturation.
+     - Placed timing of the tile at SS, with the SLVT share: run tile-p10,
+       +54.0 ps with no SLVT
    * - R8
      - About 100 clock gates under the trunk, one per gated port stage, gave
        84 ps of port-register skew against 30 ps and no hold margin on the
@@ -130,7 +132,9 @@ following table.
      - minor
      - The pipeline and the budgets use 470 um, and no logic sits on the trip
        stages.
-     - Placed timing of the trip stages in the first placement of the top
+     - Placed timing of the trip stages in the first placement of the top:
+       run top-p2, about 270 ps of slack on the west inputs and east outputs
+       (the die is 394 um wide, so the longest trip is shorter than 470 um)
    * - S1
      - After a compute reset in slot 16 and a frame shorter than 32 slots, the
        strobe with ``slot_frame`` loaded the prefetched entry of slot 16's
