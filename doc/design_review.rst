@@ -132,9 +132,12 @@ following table.
      - minor
      - The pipeline and the budgets use 470 um, and no logic sits on the trip
        stages.
-     - Placed timing of the trip stages in the first placement of the top:
-       run top-p2, about 270 ps of slack on the west inputs and east outputs
-       (the die is 394 um wide, so the longest trip is shorter than 470 um)
+     - Placed timing of the trip stages in the first placement of the top,
+       run top-p2. The die is 394 um wide, so the longest trip is shorter
+       than 470 um. The placer put the segment registers beside the west
+       port, so the west trip fell in the window stage, whose worst path
+       (tile 8's window inputs) has -2.0 ps. Still open: regions for the
+       segment registers.
    * - S1
      - After a compute reset in slot 16 and a frame shorter than 32 slots, the
        strobe with ``slot_frame`` loaded the prefetched entry of slot 16's
