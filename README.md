@@ -63,6 +63,15 @@ simulation, flat timing across the hierarchy, coverage in CI, and RTL freeze.
 The bench does not reach an absence of more than 2^20 cycles (the projection
 is exact modulo 2^25 by construction and checked in the model only).
 
+Three mutants of the tile survive the bench, each in logic whose effect does
+not reach the ports: the Gardner stage's clock-gate enable stuck at 1, the
+reset term of that enable stuck at 0, and the reset of the window-stage valid
+flag removed. The worst placed path of the top runs from `ki_shift` through
+the variable shift into the frequency integrator (run top-p2, -23.5 ps); it is
+to be shortened by registering the shifted error one stage earlier. The top's
+make rules are still keyed on file dates, so a fresh checkout rebuilds the
+top with `make top`.
+
 ## Using the repository
 
 The project's test command is `.ci/run`, which runs `make ci`: the model's own
