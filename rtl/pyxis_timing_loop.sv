@@ -44,8 +44,9 @@ module pyxis_timing_loop (
 
   logic [21:0] error_west;
   logic [21:0] error_east;
-  logic [22:0] error_total;
-  logic [22:0] error;
+  logic signed [22:0] error_total;
+  logic signed [22:0] integral_term;
+  logic signed [22:0] proportional_term;
   logic        error_present;
   logic [5:0]  tag_delay;
   logic        error_enable;
@@ -64,11 +65,15 @@ module pyxis_timing_loop (
     .gated_clk   (error_clk)
   );
 
+  // The gains shift the error here, a cycle ahead of the integrator, because
+  // shift and saturating subtraction together do not fit one cycle.
   always_ff @(posedge error_clk) begin
     if (!reset_n) begin
-      error <= '0;
+      integral_term     <= '0;
+      proportional_term <= '0;
     end else begin
-      error <= error_total;
+      integral_term     <= error_total >>> ki_shift;
+      proportional_term <= error_total >>> kp_shift;
     end
   end
 
@@ -89,9 +94,6 @@ module pyxis_timing_loop (
 
   logic               error_used;
   logic               slot_load_now;
-  logic signed [22:0] error_signed;
-  logic signed [22:0] integral_term;
-  logic signed [22:0] proportional_term;
   logic signed [23:0] frequency_sum;
   logic [13:0]        frequency_filtered;
   logic [13:0]        frequency_next;
@@ -104,10 +106,6 @@ module pyxis_timing_loop (
 
   assign error_used    = error_present & (tag_delay[5] == slot_tag);
   assign slot_load_now = slot_start & slot_load;
-  assign error_signed  = error;
-
-  assign integral_term     = error_signed >>> ki_shift;
-  assign proportional_term = error_signed >>> kp_shift;
 
   assign frequency_sum = {{10{frequency[13]}}, frequency} - {integral_term[22], integral_term};
 
