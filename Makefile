@@ -73,6 +73,10 @@ section_PowerGrid := Power grid
 section_Scan      := Scan
 section_Placement := Placement
 section_Repair    := Repair
+section_ClockTree := Clock tree
+section_GlobalRoute := Global route
+section_DetailRoute := Detailed route
+section_Finish    := Finish
 
 # $(call settings_upto,SECTION_KEY)
 define settings_upto
@@ -314,3 +318,5 @@ ci-top-early: $(TOP)/1_synth.v $(TILE_VIEWS)
 
 -include flow/pyxis_tr/rules.mk
 include model/murphi/rules.mk
+include scripts/scan.mk
+include scripts/checks.mk
