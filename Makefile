@@ -11,8 +11,9 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 .DEFAULT_GOAL := tile
 
-.PHONY: tile-image tile tile-synth tile-floorplan tile-place tile-views tile-check tile-early check-floorplan-bad
-.PHONY: check-flow-bad check-unconstrained-bad check-unmatched-bad check-supplies-bad
+.PHONY: tile-image tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-gds tile-views tile-placed-views
+.PHONY: tile-check tile-early check-floorplan-bad
+.PHONY: check-flow-bad check-unconstrained-bad check-unmatched-bad check-supplies-bad check-gds-bad
 .PHONY: ci ci-model ci-tile-signoff ci-top-signoff ci-tile-early ci-top-early FORCE
 .DELETE_ON_ERROR:
 
@@ -96,11 +97,16 @@ TILE          := build/pyxis_tile
 TILE_SETTINGS := flow/pyxis_tile/settings.tcl
 TILE_RTL      := rtl/clock_gate.sv $(wildcard rtl/pyxis_tile*.sv) rtl/pyxis_coefficients.svh
 TILE_SDC      := $(wildcard constraints/pyxis_tile/*.sdc)
-TILE_VIEWS    := $(TILE)/views/pyxis_tile.lef $(foreach corner,ss tt ff,$(TILE)/views/pyxis_tile_$(corner).lib)
+TILE_CORNERS  := ss tt ff
+TILE_VIEWS    := $(addprefix $(TILE)/views/,pyxis_tile.lef pyxis_tile.v pyxis_tile.sdc \
+                   $(foreach corner,$(TILE_CORNERS),pyxis_tile_$(corner).lib pyxis_tile_$(corner).spef))
+TILE_PLACED_VIEWS := $(addprefix $(TILE)/placed_views/,pyxis_tile.lef pyxis_tile.v pyxis_tile.sdc \
+                       $(foreach corner,$(TILE_CORNERS),pyxis_tile_$(corner).lib))
 TILE_REPORTS  := $(TILE)/reports/placed_metrics_ss.txt $(TILE)/reports/placed_metrics_ff.txt
+TILE_CLOCKS   := $(foreach corner,$(TILE_CORNERS),$(TILE)/reports/clock_$(corner).txt)
 TILE_STAMPS   := $(TILE)/stamps
 
-tile: tile-place tile-views tile-image
+tile: tile-gds tile-views tile-image
 
 tile-synth: $(TILE)/1_synth.v
 
@@ -108,13 +114,21 @@ tile-floorplan: $(TILE)/3_pdn.odb
 
 tile-place: $(TILE)/7_placed.odb $(TILE_REPORTS)
 
+tile-cts: $(TILE)/8_cts.odb $(TILE_CLOCKS)
+
+tile-route: $(TILE)/10_routed.odb
+
+tile-gds: $(TILE)/final.gds $(TILE_CLOCKS)
+
 tile-views: $(TILE_VIEWS)
 
-tile-image: $(TILE)/7_placed.png
+tile-placed-views: $(TILE_PLACED_VIEWS)
+
+tile-image: $(TILE)/7_placed.png $(TILE)/final.png
 
 # A picture is cheap to redo, so it follows the checkpoint's date alone.
-$(TILE)/7_placed.png: $(TILE)/7_placed.odb flow/image.tcl
-	$(call run_openroad,pyxis_tile,image,flow/image.tcl,QT_QPA_PLATFORM=offscreen)
+$(TILE)/%.png: $(TILE)/%.odb flow/image.tcl
+	$(call run_openroad,pyxis_tile,image_$*,flow/image.tcl,QT_QPA_PLATFORM=offscreen STAGE=$*)
 
 .PRECIOUS: $(TILE)/settings/%.tcl
 $(TILE)/settings/%.tcl: $(TILE_SETTINGS)
@@ -133,8 +147,22 @@ $(TILE_STAMPS)/5_global.md5:     flow/place.tcl flow/common.tcl $(TILE_SDC) $(TI
 $(TILE_STAMPS)/6_repair.md5:     flow/repair.tcl flow/common.tcl $(TILE_SDC) $(TILE)/settings/Repair.tcl
 $(TILE_STAMPS)/7_placed.md5:     flow/detail_place.tcl flow/common.tcl $(TILE)/settings/Repair.tcl
 $(TILE_STAMPS)/report.md5:       flow/report_place.tcl flow/common.tcl $(TILE_SDC) $(TILE)/settings/Repair.tcl
-$(TILE_STAMPS)/abstract.md5:     flow/abstract.tcl flow/common.tcl $(TILE)/settings/Repair.tcl
-$(TILE_STAMPS)/timing_model.md5: flow/timing_model.tcl flow/common.tcl $(TILE_SDC) $(TILE)/settings/Repair.tcl
+$(TILE_STAMPS)/8_cts.md5:        flow/cts.tcl flow/common.tcl $(TILE_SDC) $(TILE)/settings/ClockTree.tcl
+$(TILE_STAMPS)/clock_report.md5: flow/pyxis_tile/clock_report.tcl flow/common.tcl $(TILE_SDC) $(TILE)/settings/ClockTree.tcl
+$(TILE_STAMPS)/9_grouted.md5:    flow/global_route.tcl flow/common.tcl $(TILE_SDC) $(TILE)/settings/GlobalRoute.tcl
+$(TILE_STAMPS)/10_routed.md5:    flow/detail_route.tcl flow/common.tcl $(TILE)/settings/DetailRoute.tcl
+$(TILE_STAMPS)/final.md5:        flow/finish.tcl flow/common.tcl $(TILE)/settings/Finish.tcl
+$(TILE_STAMPS)/gds.md5:          flow/gds.py
+$(TILE_STAMPS)/abstract.md5:     flow/abstract.tcl flow/common.tcl $(TILE)/settings/Finish.tcl
+$(TILE_STAMPS)/timing_model.md5: flow/timing_model.tcl flow/common.tcl $(TILE_SDC) $(TILE)/settings/Finish.tcl
+$(TILE_STAMPS)/views.md5:        flow/views.tcl flow/common.tcl $(TILE_SDC) $(TILE)/settings/Finish.tcl
+
+# The placed abstract and Liberty views read settings only up to repair, so
+# that a change in the later stages leaves them standing. The netlist needs
+# the fill list of the last section.
+$(TILE_STAMPS)/placed_abstract.md5:     flow/abstract.tcl flow/common.tcl $(TILE)/settings/Repair.tcl
+$(TILE_STAMPS)/placed_timing_model.md5: flow/timing_model.tcl flow/common.tcl $(TILE_SDC) $(TILE)/settings/Repair.tcl
+$(TILE_STAMPS)/placed_views.md5:        flow/views.tcl flow/common.tcl $(TILE_SDC) $(TILE)/settings/Finish.tcl
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -168,12 +196,61 @@ $(TILE)/reports/placed_metrics_%.txt: $(TILE)/7_placed.odb $(TILE_STAMPS)/report
 	$(call no_unmatched,pyxis_tile,report_$*)
 	@cat $@
 
-$(TILE)/views/pyxis_tile.lef: $(TILE)/7_placed.odb $(TILE_STAMPS)/abstract.md5
-	$(call run_openroad,pyxis_tile,abstract,flow/abstract.tcl)
+$(TILE)/8_cts.odb: $(TILE)/7_placed.odb $(TILE_STAMPS)/8_cts.md5
+	$(call run_openroad,pyxis_tile,8_cts,flow/cts.tcl)
+	$(call no_unmatched,pyxis_tile,8_cts)
 
-$(TILE)/views/pyxis_tile_%.lib: $(TILE)/7_placed.odb $(TILE_STAMPS)/timing_model.md5
-	$(call run_openroad,pyxis_tile,timing_model_$*,flow/timing_model.tcl,CORNER=$(shell echo $* | tr a-z A-Z))
+$(TILE)/reports/clock_%.txt: $(TILE)/8_cts.odb $(TILE_STAMPS)/clock_report.md5
+	$(call run_openroad,pyxis_tile,clock_$*,flow/pyxis_tile/clock_report.tcl,CORNER=$(shell echo $* | tr a-z A-Z))
+	$(call no_unmatched,pyxis_tile,clock_$*)
+
+# The stage stops on any overflow, so detailed routing never starts on a
+# congested route.
+$(TILE)/9_grouted.odb: $(TILE)/8_cts.odb $(TILE_STAMPS)/9_grouted.md5
+	$(call run_openroad,pyxis_tile,9_grouted,flow/global_route.tcl)
+	$(call no_unmatched,pyxis_tile,9_grouted)
+	@cat $(TILE)/reports/global_route_metrics.txt
+
+$(TILE)/10_routed.odb: $(TILE)/9_grouted.odb $(TILE_STAMPS)/10_routed.md5
+	$(call run_openroad,pyxis_tile,10_routed,flow/detail_route.tcl)
+
+$(TILE)/final.odb $(TILE)/final.def &: $(TILE)/10_routed.odb $(TILE_STAMPS)/final.md5
+	$(call run_openroad,pyxis_tile,final,flow/finish.tcl)
+
+$(TILE)/final.gds: $(TILE)/final.def $(TILE_STAMPS)/gds.md5
+	@start=$$SECONDS; \
+	$(PYTHON_EXE) flow/gds.py pyxis_tile $(TILE)/final.def $@ > $(TILE)/logs/gds.log 2>&1 \
+	  || { tail -n 30 $(TILE)/logs/gds.log; exit 1; }; \
+	echo "pyxis_tile: gds $$((SECONDS - start)) s"
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# Routed views come from the final database, placed ones from the placement,
+# written by the same scripts into their own folders.
+$(TILE)/views/pyxis_tile.lef: $(TILE)/final.odb $(TILE_STAMPS)/abstract.md5
+	$(call run_openroad,pyxis_tile,abstract,flow/abstract.tcl,VIEW_SOURCE=final VIEW_FOLDER=views)
+
+$(TILE)/views/pyxis_tile_%.lib $(TILE)/views/pyxis_tile_%.spef: $(TILE)/final.odb $(TILE_STAMPS)/timing_model.md5
+	$(call run_openroad,pyxis_tile,timing_model_$*,flow/timing_model.tcl,CORNER=$(shell echo $* | tr a-z A-Z) VIEW_SOURCE=final VIEW_FOLDER=views)
 	$(call no_unmatched,pyxis_tile,timing_model_$*)
+
+$(TILE)/views/pyxis_tile.v $(TILE)/views/pyxis_tile.sdc &: $(TILE)/final.odb $(foreach corner,$(TILE_CORNERS),$(TILE)/views/pyxis_tile_$(corner).spef) \
+                                                         $(TILE_STAMPS)/views.md5
+	$(call run_openroad,pyxis_tile,views,flow/views.tcl,VIEW_SOURCE=final VIEW_FOLDER=views)
+	$(call no_unmatched,pyxis_tile,views)
+
+$(TILE)/placed_views/pyxis_tile.lef: $(TILE)/7_placed.odb $(TILE_STAMPS)/placed_abstract.md5
+	$(call run_openroad,pyxis_tile,placed_abstract,flow/abstract.tcl,VIEW_SOURCE=7_placed VIEW_FOLDER=placed_views)
+
+$(TILE)/placed_views/pyxis_tile_%.lib: $(TILE)/7_placed.odb $(TILE_STAMPS)/placed_timing_model.md5
+	$(call run_openroad,pyxis_tile,placed_timing_model_$*,flow/timing_model.tcl,CORNER=$(shell echo $* | tr a-z A-Z) VIEW_SOURCE=7_placed VIEW_FOLDER=placed_views)
+	$(call no_unmatched,pyxis_tile,placed_timing_model_$*)
+
+$(TILE)/placed_views/pyxis_tile.v $(TILE)/placed_views/pyxis_tile.sdc &: $(TILE)/7_placed.odb $(TILE_STAMPS)/placed_views.md5
+	$(call run_openroad,pyxis_tile,placed_views,flow/views.tcl,VIEW_SOURCE=7_placed VIEW_FOLDER=placed_views)
+	$(call no_unmatched,pyxis_tile,placed_views)
 
 # ----------------------------------------------------------------------------
 # Tile checks
@@ -246,13 +323,30 @@ check-supplies-bad: $(TILE)/2_floorplan.odb
 	  || { tail -n 20 $(CASES)/supplies/stage.log; echo "pdn did not name vddh_tap/VDDH"; exit 1; }
 	@echo "pdn rejects the open supply pin as expected"
 
+# The routed cases stay out of CI, which never routes. A technology LEF
+# without its via definitions makes the reader drop every signal via with a
+# warning only, which the GDS script must catch.
+check-gds-bad: $(TILE)/final.def
+	@rm -rf $(CASES)/gds
+	@mkdir -p $(CASES)/gds/platforms/asap7/lef
+	@ln -s $(FLOW_HOME)/platforms/asap7/gds $(FLOW_HOME)/platforms/asap7/KLayout $(CASES)/gds/platforms/asap7/
+	@ln -s $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_* $(CASES)/gds/platforms/asap7/lef/
+	@awk '/^VIA /{ skip = 1 } !skip { print } skip && /^END /{ skip = 0 }' \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef > $(CASES)/gds/platforms/asap7/lef/asap7_tech_1x_201209.lef
+	@if FLOW_HOME=$(CURDIR)/$(CASES)/gds $(PYTHON_EXE) flow/gds.py pyxis_tile $< $(CASES)/gds/final.gds \
+	    > $(CASES)/gds/gds.log 2>&1; then \
+	  echo "gds passed a stream without vias"; exit 1; fi
+	@grep -q "ERROR VIA23 is placed 0 times" $(CASES)/gds/gds.log \
+	  || { tail -n 20 $(CASES)/gds/gds.log; echo "gds did not name the lost VIA23"; exit 1; }
+	@echo "gds rejects the stream without vias as expected"
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
 CI            := build/ci
 CI_STEP_LIMIT := 3600
-CI_CHECKS     := lock,design,bench,mutants
+CI_CHECKS     := lock,design,bench,mutants,coverage
 TOP           := build/pyxis_tr
 
 # A step is a list of make targets. Its output goes to its own log, and a
@@ -306,10 +400,10 @@ ci-top-signoff:
 ci-tile-early: $(TILE)/7_placed.odb
 	$(call signoff_partial,tile_early,signoff/pyxis_tile.toml --early $< --out build/signoff/ci_tile_early)
 
-# The top's configuration points at the tile's placed views, so they are built
-# first for the early run to judge the paths through the tiles.
-ci-top-early: $(TOP)/1_synth.v $(TILE_VIEWS)
-	$(call signoff_partial,top_early,signoff/pyxis_tr.toml --early $< --out build/signoff/ci_top_early)
+# CI never routes the tile, so the early run of the top reads the views of
+# the placed tile.
+ci-top-early: $(TOP)/1_synth.v $(TILE_PLACED_VIEWS)
+	$(call signoff_partial,top_early,signoff/pyxis_tr.toml --early $< -D tile_views=placed_views --out build/signoff/ci_top_early)
 
 
 # ============================================================================

@@ -1,10 +1,13 @@
 # ============================================================================
-# abstract.tcl  Abstract LEF of the placed block
+# abstract.tcl  Abstract LEF of the block
 # ============================================================================
 
 source flow/common.tcl
 
-read_db $build/7_placed.odb
+set source $::env(VIEW_SOURCE)
+set folder $build/$::env(VIEW_FOLDER)
 
-file mkdir $build/views
-write_abstract_lef -bloat_occupied_layers $build/views/$design_top.lef
+read_db $build/$source.odb
+
+file mkdir $folder
+write_abstract_lef -bloat_occupied_layers $folder/$design_top.lef

@@ -1,5 +1,5 @@
 # ============================================================================
-# timing_model.tcl  Liberty view of the placed block at one corner
+# timing_model.tcl  Liberty view of the block at one corner
 # ============================================================================
 
 source flow/common.tcl
@@ -8,12 +8,41 @@ source flow/common.tcl
 # corner's clock-to-output.
 set corner $::env(CORNER)
 set tag    [string tolower $corner]
+set source $::env(VIEW_SOURCE)
+set folder $build/$::env(VIEW_FOLDER)
 
-open_stage $build/7_placed.odb $corner {LVT RVT SLVT}
+file mkdir $folder
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# A placed database has no wires, so its view rests on the placement
+# estimate and an ideal clock. A routed one is extracted and its tree is
+# propagated.
+set routed [expr {$source ne "7_placed"}]
+set ::clock_tree_built $routed
+
+open_stage $build/$source.odb $corner {LVT RVT SLVT}
+
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $folder/${design_top}_$tag.spef.partial
+  file rename -force $folder/${design_top}_$tag.spef.partial $folder/${design_top}_$tag.spef
+  read_spef $folder/${design_top}_$tag.spef
+} else {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+  estimate_parasitics -placement
+}
+
+# ============================================================================
+# Timing model
+# ============================================================================
+
 read_sdc constraints/$level/views.sdc
+if {$routed} {
+  set_propagated_clock [all_clocks]
+}
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-estimate_parasitics -placement
-
-file mkdir $build/views
-write_timing_model -library_name ${design_top}_$tag -cell_name $design_top $build/views/${design_top}_$tag.lib
+write_timing_model -library_name ${design_top}_$tag -cell_name $design_top $folder/${design_top}_$tag.lib

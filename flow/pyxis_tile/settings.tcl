@@ -103,3 +103,56 @@ set repair_corners         {SS FF}
 set setup_margin           20
 set hold_margin            5
 set max_repair_utilization 70
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set port_buffer      BUFx2_ASAP7_75t_L
+set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer  BUFx12_ASAP7_75t_L
+set clock_min_layer  M4
+set clock_wire_layer M5
+set cts_setup_margin 20
+
+# Port registers are reported against 30 ps from the mean clock arrival, the
+# tighter of the two sign-off bounds (30 ps or 5% of the period).
+set port_arrival_window 30
+
+# Flat timing of a tile inside the top reads hold 4 to 6 ps worse than the
+# tile alone. A margin of 10 ps here left 4.9 ps after extraction (run tile-r1),
+# so 15 ps is used to keep that loss covered.
+set cts_hold_margin  15
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# With 0.25 on every layer the first route put 39% of M2 and 51% of M3 in
+# use and left M4 and M5 at 5%. M2 also carries the rails and the access to
+# every cell pin, so it is derated most and wires move up.
+set layer_adjustments {
+  M2 0.50
+  M3 0.35
+  M4 0.20
+  M5 0.20
+}
+set congestion_iterations 100
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+set route_end_iteration 64
+
+# ============================================================================
+# Finish
+# ============================================================================
+
+# The placer matches a filler's implant to its neighbours, so every Vt that
+# the tile uses needs its own fillers.
+set fill_cells {
+  FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -1,0 +1,100 @@
+# ============================================================================
+# gds.py  GDS of a level merged with the kit's cells
+# ============================================================================
+
+import os
+import re
+import sys
+
+import klayout.db as db
+
+design, def_file, gds_file = sys.argv[1:4]
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+
+tags = ["L", "R", "SL"]
+lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+lef_files += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{tag}_1x_220121a.lef") for tag in tags]
+cell_gds_files = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{tag}_220121a.gds") for tag in tags]
+
+# ----------------------------------------------------------------------------
+# DEF with the platform's layer map
+# ----------------------------------------------------------------------------
+
+# The technology file names its LEF relative to the folder of the DEF, and a
+# LEF that is not found loses every via with only a warning. Absolute paths
+# are given here instead.
+technology = db.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.read_lef_with_def = False
+
+layout = db.Layout()
+layout.read(def_file, options)
+top_index = layout.cell(design).cell_index()
+
+# ----------------------------------------------------------------------------
+# Cell layouts
+# ----------------------------------------------------------------------------
+
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+
+for file in cell_gds_files:
+    layout.read(file)
+
+merged = db.Layout()
+merged.dbu = layout.dbu
+top = merged.create_cell(design)
+top.copy_tree(layout.cell(design))
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+errors = []
+for cell in merged.each_cell():
+    if cell.name != design and cell.is_empty():
+        errors.append(f"cell {cell.name} has no layout")
+    if cell.name != design and cell.parent_cells() == 0:
+        errors.append(f"cell {cell.name} is not placed")
+
+# A via that the reader cannot resolve is dropped with only a warning. The
+# reader makes a cell VIA_NAME for each via of the technology LEF, so the top
+# must place each such cell exactly as often as the DEF's signal nets do.
+placed_vias = {}
+with open(def_file) as handle:
+    in_nets = False
+    for line in handle:
+        if line.startswith("NETS "):
+            in_nets = True
+        elif line.startswith("END NETS"):
+            in_nets = False
+        elif in_nets:
+            for name in re.findall(r"\)\s+(VIA\d\d)\b", line):
+                placed_vias[name] = placed_vias.get(name, 0) + 1
+
+streamed_vias = {}
+for instance in top.each_inst():
+    name = instance.cell.name
+    streamed_vias[name] = streamed_vias.get(name, 0) + instance.size()
+
+for via in ["VIA12", "VIA23", "VIA34", "VIA45"]:
+    expected = placed_vias.get(via, 0)
+    streamed = streamed_vias.get(f"VIA_{via}", 0)
+    print(f"gds: {via} {streamed} in the stream, {expected} in the DEF nets")
+    if expected == 0 or streamed != expected:
+        errors.append(f"{via} is placed {streamed} times for {expected} in the DEF")
+
+if errors:
+    for error in errors:
+        print(f"gds: ERROR {error}")
+    sys.exit(1)
+
+# Without dates in the header, a rebuilt stream equals the one signed off.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(gds_file + ".partial", save_options)
+os.replace(gds_file + ".partial", gds_file)
+print(f"gds: wrote {gds_file}, {sum(1 for _ in merged.each_cell())} cells")
