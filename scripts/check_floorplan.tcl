@@ -60,21 +60,31 @@ set core  [$block getCoreArea]
 # Placement and utilization
 # ============================================================================
 
+# Filler and decap cells of a finished layout are kept out of the utilization,
+# so that the figure stays the placed one.
 set unplaced {}
 set cell_area 0.0
+set fill_area 0.0
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
     lappend unplaced [$inst getName]
   }
   set master [$inst getMaster]
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master getType] eq "CORE_SPACER"} {
+    set fill_area [expr {$fill_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
 }
 report_item [expr {[llength $unplaced] == 0}] placement/unplaced \
   "[llength $unplaced] unplaced [lrange $unplaced 0 4]"
 
-set utilization [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]
+set core_area   [expr {[$core dx] * double([$core dy])}]
+set utilization [expr {100.0 * $cell_area / $core_area}]
 report_item [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] placement/utilization \
-  [format "%.1f%% against %.0f +- %.0f%%" $utilization $utilization_target $utilization_tolerance]
+  [format "%.1f%% against %.0f +- %.0f%%, fill %.1f%% apart" \
+    $utilization $utilization_target $utilization_tolerance [expr {100.0 * $fill_area / $core_area}]]
 
 # ============================================================================
 # Pins
