@@ -25,48 +25,26 @@
     "sync": true
   },
   "bench": {
-    "top": "pyxis_tr_tb",
+    "top": "pyxis_tile_tb",
     "files": [
-      "rtl/reset_sync.sv",
-      "rtl/sync_cell.sv",
-      "rtl/pyxis_west_port.sv",
-      "rtl/pyxis_east_port.sv",
-      "rtl/pyxis_segment.sv",
-      "rtl/pyxis_timing_loop.sv",
-      "rtl/pyxis_recall_sequencer.sv",
-      "rtl/pyxis_phase_cache.sv",
-      "rtl/pyxis_register_bank.sv",
-      "rtl/pyxis_ahb_slave.sv",
-      "rtl/pyxis_control.sv",
-      "rtl/pyxis_tr.sv",
-      "tb/pyxis_tr_tb_model.sv",
-      "tb/pyxis_tr_tb.sv"
+      "tb/pyxis_tile_tb_model.sv",
+      "tb/pyxis_tile_tb.sv"
     ],
     "inc": [
       "rtl"
     ],
-    "instance": "dut.g_tile[0].u_tile",
-    "data": [
-      "tests/cases/model_trace_in.hex",
-      "tests/cases/model_trace_out.hex",
-      "tests/cases/model_trace_ends_in.hex",
-      "tests/cases/model_trace_ends_out.hex"
-    ],
+    "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=trace",
-      "+test=trace +trace=model_trace_ends",
-      "+test=reset_compute",
-      "+test=reset_fabric",
-      "+test=reset_both +seed=3 +verilator+rand+reset+2",
-      "+test=range",
-      "+test=projection",
-      "+test=collision",
-      "+test=strobes",
-      "+test=registers"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3 +verilator+rand+reset+2",
+      "+test=phases",
+      "+test=reset",
+      "+test=gaps"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 12
+    "seconds": 6
   },
   "spec": "doc/specification.rst",
   "model": "model/pyxis_model.py",

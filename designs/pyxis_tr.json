@@ -74,7 +74,8 @@
       "+test=projection",
       "+test=collision",
       "+test=strobes",
-      "+test=registers"
+      "+test=registers",
+      "+test=tile_reset"
     ],
     "timescale": "1ns/1ps",
     "seconds": 12

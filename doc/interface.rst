@@ -144,8 +144,8 @@ valid, the result and Gardner registers hold their last values, and
 ``res_valid`` and ``ted_valid`` are 0.
 
 ``rst_n`` is registered once on entry. The tile takes its reset values (all 0)
-at the second edge at which ``rst_n`` is sampled low and leaves reset one edge
-after ``rst_n`` is first sampled high.
+at the edge after the one at which ``rst_n`` is first sampled low, and leaves
+reset one edge after ``rst_n`` is first sampled high.
 
 5. Data and Slot Timing
 =======================

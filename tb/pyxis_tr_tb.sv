@@ -641,7 +641,9 @@ module pyxis_tr_tb;
     strobe_now = 1'b0;
     frame_now  = 1'b0;
     if (trace_active) begin
-      if (cycle - trace_start < trace_length) begin
+      // The cycle that starts the replay has no line yet, and an index
+      // below 0 reads random bits from a random start.
+      if (cycle >= trace_start && cycle - trace_start < trace_length) begin
         {rst_n, west_valid, slot_strobe, slot_frame, west_yq, west_yi, west_xq, west_xi}
           = trace_in[cycle - trace_start];
         if (!rst_n)
@@ -2301,6 +2303,28 @@ module pyxis_tr_tb;
     read(ADDRESS_LIVE);
   endtask
 
+  // Minimum-length compute resets while preamble blocks fill the tiles. The
+  // traffic has gaps, so that a reset also meets stages that hold the
+  // results of an older block. Each reset comes one cycle later in its slot.
+  task automatic test_tile_reset();
+    start_with_reset();
+    frame_length = 4;
+    data_mode    = 1;
+    for (int k = 0; k < 16; k++) begin
+      traffic_percent = k % 4 == 0 ? 100 : 40 + 15 * (k % 4);
+      queue_slot(1);
+      wait_strobes();
+      cycles(6 + k);
+      pulse_reset(1'b1, 10.0, 1'b0, 0.0);
+      traffic_percent = 0;
+      cycles(6);
+    end
+    traffic_percent = 100;
+    run_slots(2, 20, 40);
+    expect_count("slot starts", model.slot_starts, 18);
+    expect_count("errors used", model.errors_used, 10);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2338,6 +2362,7 @@ module pyxis_tr_tb;
       "collision":     test_collision();
       "strobes":       test_strobes();
       "registers":     test_registers();
+      "tile_reset":    test_tile_reset();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(10);
