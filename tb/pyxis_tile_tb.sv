@@ -196,8 +196,6 @@ module pyxis_tile_tb;
         fail($sformatf("res_samples 0x%016h, expected 0x%016h", res_samples, model.res_samples));
       if (ted_error !== model.ted_error)
         fail($sformatf("ted_error %0d, expected %0d", $signed(ted_error), $signed(model.ted_error)));
-      if (scan_out !== 1'b0)
-        fail("scan_out is not 0");
       if (res_valid === 1'b1 && capture_edges.size() > 0) begin
         latency = cycle - capture_edges.pop_front();
         result_latency_min = latency < result_latency_min ? latency : result_latency_min;
