@@ -4,7 +4,12 @@
 
 source flow/common.tcl
 
-read_db $build/7_placed.odb
+# The placed checkpoint unless another is named
+set source_file $build/7_placed.odb
+if {[info exists ::env(SOURCE_FILE)]} {
+  set source_file $::env(SOURCE_FILE)
+}
+read_db $source_file
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
