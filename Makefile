@@ -407,6 +407,56 @@ ci-top-early: $(TOP)/1_synth.v $(TILE_PLACED_VIEWS)
 
 
 # ============================================================================
+# Full sign-off
+# ============================================================================
+
+FULL            := build/full
+FULL_STEP_LIMIT := 21600
+
+.PHONY: signoff full-tile-signoff full-top-signoff
+
+# Every level is rebuilt to GDS, judged by the signoff command and by the
+# project's own scripts. A failed step does not stop the ones after it, and
+# only SIGNOFF PASS counts as a pass.
+# $(call full_step,NAME,TARGETS)
+define full_step
+	@start=$$SECONDS; \
+	if timeout $(FULL_STEP_LIMIT) $(MAKE) --no-print-directory $(2) > $(FULL)/$(1).log 2>&1; then \
+	  printf 'PASS %-14s %6d s\n' $(1) $$((SECONDS - start)); \
+	else \
+	  printf 'FAIL %-14s %6d s  %s\n' $(1) $$((SECONDS - start)) "$$(tail -n 1 $(FULL)/$(1).log | cut -c1-100)"; \
+	fi | tee -a $(FULL)/results.txt
+endef
+
+# $(call signoff_full,CONFIGURATION)
+define signoff_full
+	signoff run $(1) -j $(THREADS) 2>&1 | tee $(FULL)/$(notdir $(1)).verdict
+	@tail -n 1 $(FULL)/$(notdir $(1)).verdict | grep -q '^SIGNOFF PASS'
+endef
+
+signoff:
+	@rm -rf $(FULL)
+	@mkdir -p $(FULL)
+	$(call full_step,tile,tile)
+	$(call full_step,tile-signoff,full-tile-signoff)
+	$(call full_step,top,top)
+	$(call full_step,top-signoff,full-top-signoff)
+	$(call full_step,scan-flush,scan-flush scan-flush-bad)
+	$(call full_step,four-state,four-state four-state-bad)
+	$(call full_step,final-checks,final-checks final-checks-bad)
+	$(call full_step,floorplan,tile-check check-floorplan-bad top-check-final top-check-bad check-flow-bad check-gds-bad)
+	@passed=$$(grep -c '^PASS' $(FULL)/results.txt || true); \
+	failed=$$(grep -c '^FAIL' $(FULL)/results.txt || true); \
+	echo "$$passed passed, $$failed failed"; \
+	[ "$$failed" -eq 0 ]
+
+full-tile-signoff:
+	$(call signoff_full,signoff/pyxis_tile.toml)
+
+full-top-signoff:
+	$(call signoff_full,signoff/pyxis_tr.toml)
+
+# ============================================================================
 # Top level and model checking
 # ============================================================================
 
