@@ -11,3 +11,6 @@ tile-p9,ce4e476,pyxis_tile,placed,54.0,0.0,5.0,0,-,1423.9,10534,0.0,57.7
 tile-p10,ce4e476,pyxis_tile,placed,54.0,0.0,5.0,0,-,1423.9,10534,0.0,57.7
 top-p1,uncommitted,pyxis_tr,placed,-0.8,-0.8,3.8,-,-,5340.0,35968,0.0,-
 top-p2,0902fd3,pyxis_tr,placed,-23.5,-205.6,7.7,-,-,5669.6,37618,0.0,-
+tile-r1,uncommitted,pyxis_tile,final,39.0,0.0,4.9,0,0,1447.2,10665,0.0,58.6
+tile-r2,uncommitted,pyxis_tile,final,40.4,0.0,7.8,0,0,1453.7,10738,0.0,58.9
+tile-r3,92ef970,pyxis_tile,final,40.4,0.0,7.8,0,0,1453.7,10738,0.0,58.9

@@ -1,14 +1,21 @@
 # ============================================================================
-# image.tcl  Picture of the placed top
+# image.tcl  Picture of a top checkpoint
 # ============================================================================
 
 source flow/pyxis_tr/session.tcl
 
-read_db $build/7_placed.odb
+set stage $::env(STAGE)
+read_db $build/$stage.odb
 
-# Supply straps and routing layers are hidden, so that cells and tiles show.
+# The placed picture hides every metal, so that cells and tiles show. The
+# final one keeps the signal layers above M2 and hides the rails below.
+if {$stage eq "final"} {
+  set layers {M1 M2 V1}
+} else {
+  set layers {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6}
+}
 set hidden {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6} {
+foreach layer $layers {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.25 {*}$hidden $build/7_placed.png
+save_image -resolution 0.25 {*}$hidden $build/$stage.png

@@ -6,20 +6,34 @@ TOP          := build/pyxis_tr
 TOP_SETTINGS := flow/pyxis_tr/settings.tcl
 TOP_SESSION  := flow/common.tcl flow/pyxis_tr/session.tcl
 TOP_RTL      := $(wildcard rtl/*.sv) rtl/pyxis_coefficients.svh
-TOP_SDC      := $(wildcard constraints/pyxis_tr/*.sdc)
+TOP_SDC      := $(filter-out %/views.sdc,$(wildcard constraints/pyxis_tr/*.sdc))
+TOP_STAMPS   := $(TOP)/stamps
+TOP_VIEWS    := $(TOP)/views
 TOP_TILE     := $(TOP)/tile/pyxis_tile.lef $(TOP)/tile/pyxis_tile.v \
                 $(foreach corner,ss tt ff,$(TOP)/tile/pyxis_tile_$(corner).lib)
 TOP_REPORTS  := $(TOP)/reports/placed_metrics_ss.txt $(TOP)/reports/placed_metrics_ff.txt
+TOP_CLOCK    := $(foreach corner,ss tt ff,$(TOP)/reports/clock_$(corner).txt)
+TOP_HANDOFF  := $(TOP_VIEWS)/pyxis_tr.lef $(TOP_VIEWS)/pyxis_tr.v $(TOP_VIEWS)/pyxis_tr.sdc \
+                $(foreach corner,ss tt ff,$(TOP_VIEWS)/pyxis_tr_$(corner).lib $(TOP_VIEWS)/pyxis_tr_$(corner).spef)
 
-.PHONY: top top-synth top-floorplan top-place top-early top-check top-check-bad
+.PHONY: top top-synth top-floorplan top-place top-cts top-route top-final top-views
+.PHONY: top-early top-check top-check-bad top-check-final
 
-top: top-place
+top: top-place top-cts top-final top-views $(TOP)/final.png
 
 top-synth: $(TOP)/1_synth.v
 
 top-floorplan: $(TOP)/3_pdn.odb
 
 top-place: $(TOP)/7_placed.odb $(TOP_REPORTS) $(TOP)/7_placed.png
+
+top-cts: $(TOP)/8_cts.odb $(TOP_CLOCK)
+
+top-route: $(TOP)/10_routed.odb
+
+top-final: $(TOP)/final.gds
+
+top-views: $(TOP_HANDOFF)
 
 # ----------------------------------------------------------------------------
 # Settings and tile views
@@ -29,54 +43,116 @@ top-place: $(TOP)/7_placed.odb $(TOP_REPORTS) $(TOP)/7_placed.png
 $(TOP)/settings/%.tcl: $(TOP_SETTINGS)
 	$(call settings_upto,$*)
 
-# The tile's views are copied only when their content changes, so that a
-# rebuilt tile with equal views leaves the top's checkpoints standing.
+# The tile's routed views are copied only when their content changes, so
+# that a rebuilt tile with equal views leaves the top's checkpoints standing.
 $(TOP)/tile/%: $(TILE)/views/%
 	@mkdir -p $(@D)
 	@cmp -s $< $@ || cp $< $@
 
-$(TOP)/tile/pyxis_tile.v: $(TILE)/1_synth.v
-	@mkdir -p $(@D)
-	@cmp -s $< $@ || cp $< $@
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+$(TOP_STAMPS)/1_synth.md5:      $(TOP_RTL) flow/pyxis_tr/synth.tcl flow/common.tcl $(TOP)/settings/Synthesis.tcl
+$(TOP_STAMPS)/2_floorplan.md5:  $(TOP)/tile/pyxis_tile.lef flow/pyxis_tr/floorplan.tcl flow/pyxis_tr/pins.tcl \
+                                $(TOP_SESSION) $(TOP)/settings/Floorplan.tcl
+$(TOP_STAMPS)/3_pdn.md5:        flow/pyxis_tr/pdn.tcl $(TOP_SESSION) $(TOP)/settings/PowerGrid.tcl
+$(TOP_STAMPS)/4_scan.md5:       $(TOP)/tile/pyxis_tile.v flow/pyxis_tr/scan.tcl $(TOP_SESSION) $(TOP)/settings/Scan.tcl
+$(TOP_STAMPS)/5_global.md5:     $(TOP_TILE) flow/pyxis_tr/place.tcl $(TOP_SESSION) $(TOP_SDC) $(TOP)/settings/Placement.tcl
+$(TOP_STAMPS)/6_repair.md5:     $(TOP_TILE) flow/pyxis_tr/repair.tcl $(TOP_SESSION) $(TOP_SDC) $(TOP)/settings/Repair.tcl
+$(TOP_STAMPS)/7_placed.md5:     flow/pyxis_tr/detail_place.tcl $(TOP_SESSION) $(TOP)/settings/Repair.tcl
+$(TOP_STAMPS)/report.md5:       $(TOP_TILE) flow/pyxis_tr/report.tcl $(TOP_SESSION) $(TOP_SDC) $(TOP)/settings/Repair.tcl
+$(TOP_STAMPS)/8_cts.md5:        $(TOP_TILE) flow/pyxis_tr/cts.tcl $(TOP_SESSION) $(TOP_SDC) $(TOP)/settings/ClockTree.tcl
+$(TOP_STAMPS)/clock.md5:        $(TOP_TILE) flow/pyxis_tr/report_clock.tcl $(TOP_SESSION) $(TOP_SDC) \
+                                $(TOP)/settings/ClockTree.tcl
+$(TOP_STAMPS)/9_groute.md5:     $(TOP_TILE) flow/pyxis_tr/global_route.tcl $(TOP_SESSION) $(TOP_SDC) \
+                                $(TOP)/settings/GlobalRoute.tcl
+$(TOP_STAMPS)/10_routed.md5:    flow/pyxis_tr/detail_route.tcl $(TOP_SESSION) $(TOP)/settings/DetailRoute.tcl
+$(TOP_STAMPS)/final.md5:        flow/pyxis_tr/finish.tcl $(TOP_SESSION) $(TOP)/settings/Finish.tcl
+$(TOP_STAMPS)/stream.md5:       flow/pyxis_tr/stream.py $(TILE)/final.gds
+$(TOP_STAMPS)/views.md5:        $(TOP_TILE) flow/pyxis_tr/views.tcl $(TOP_SESSION) $(TOP_SDC) constraints/pyxis_tr/views.sdc \
+                                $(TOP)/settings/Finish.tcl
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
-$(TOP)/1_synth.v: $(TOP_RTL) flow/pyxis_tr/synth.tcl flow/common.tcl $(TOP)/settings/Synthesis.tcl
+$(TOP)/1_synth.v: $(TOP_STAMPS)/1_synth.md5
 	$(call run_yosys,pyxis_tr,1_synth,flow/pyxis_tr/synth.tcl)
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TOP)/tile/pyxis_tile.lef flow/pyxis_tr/floorplan.tcl flow/pyxis_tr/pins.tcl \
-                        $(TOP_SESSION) $(TOP)/settings/Floorplan.tcl
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TOP_STAMPS)/2_floorplan.md5
 	$(call run_openroad,pyxis_tr,2_floorplan,flow/pyxis_tr/floorplan.tcl)
 
-$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/pyxis_tr/pdn.tcl $(TOP_SESSION) $(TOP)/settings/PowerGrid.tcl
+$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(TOP_STAMPS)/3_pdn.md5
 	$(call run_openroad,pyxis_tr,3_pdn,flow/pyxis_tr/pdn.tcl)
 
-$(TOP)/4_scan.odb: $(TOP)/3_pdn.odb $(TOP)/tile/pyxis_tile.v flow/pyxis_tr/scan.tcl $(TOP_SESSION) \
-                   $(TOP)/settings/Scan.tcl
+$(TOP)/4_scan.odb: $(TOP)/3_pdn.odb $(TOP_STAMPS)/4_scan.md5
 	$(call run_openroad,pyxis_tr,4_scan,flow/pyxis_tr/scan.tcl)
 
-$(TOP)/5_global.odb: $(TOP)/4_scan.odb $(TOP_TILE) flow/pyxis_tr/place.tcl $(TOP_SESSION) $(TOP_SDC) \
-                     $(TOP)/settings/Placement.tcl
+$(TOP)/5_global.odb: $(TOP)/4_scan.odb $(TOP_STAMPS)/5_global.md5
 	$(call run_openroad,pyxis_tr,5_global,flow/pyxis_tr/place.tcl)
 	$(call no_unmatched,pyxis_tr,5_global)
 
-$(TOP)/6_repair.odb: $(TOP)/5_global.odb $(TOP_TILE) flow/pyxis_tr/repair.tcl $(TOP_SESSION) $(TOP_SDC) \
-                     $(TOP)/settings/Repair.tcl
+$(TOP)/6_repair.odb: $(TOP)/5_global.odb $(TOP_STAMPS)/6_repair.md5
 	$(call run_openroad,pyxis_tr,6_repair,flow/pyxis_tr/repair.tcl)
 
-$(TOP)/7_placed.odb: $(TOP)/6_repair.odb flow/detail_place.tcl flow/common.tcl $(TOP)/settings/Repair.tcl
-	$(call run_openroad,pyxis_tr,7_placed,flow/detail_place.tcl)
+$(TOP)/7_placed.odb: $(TOP)/6_repair.odb $(TOP_STAMPS)/7_placed.md5
+	$(call run_openroad,pyxis_tr,7_placed,flow/pyxis_tr/detail_place.tcl)
 
-$(TOP)/reports/placed_metrics_%.txt: $(TOP)/7_placed.odb $(TOP_TILE) flow/pyxis_tr/report.tcl $(TOP_SESSION) \
-                                     $(TOP_SDC) $(TOP)/settings/Repair.tcl
+$(TOP)/reports/placed_metrics_%.txt: $(TOP)/7_placed.odb $(TOP_STAMPS)/report.md5
 	$(call run_openroad,pyxis_tr,report_$*,flow/pyxis_tr/report.tcl,CORNER=$(shell echo $* | tr a-z A-Z))
 	$(call no_unmatched,pyxis_tr,report_$*)
 	@cat $@
 
+$(TOP)/8_cts.odb: $(TOP)/7_placed.odb $(TOP_STAMPS)/8_cts.md5
+	$(call run_openroad,pyxis_tr,8_cts,flow/pyxis_tr/cts.tcl)
+	$(call no_unmatched,pyxis_tr,8_cts)
+
+$(TOP)/reports/clock_%.txt: $(TOP)/8_cts.odb $(TOP_STAMPS)/clock.md5
+	$(call run_openroad,pyxis_tr,clock_$*,flow/pyxis_tr/report_clock.tcl,CORNER=$(shell echo $* | tr a-z A-Z))
+	$(call no_unmatched,pyxis_tr,clock_$*)
+	@cat $@
+
+$(TOP)/9_groute.odb: $(TOP)/8_cts.odb $(TOP_STAMPS)/9_groute.md5
+	$(call run_openroad,pyxis_tr,9_groute,flow/pyxis_tr/global_route.tcl)
+
+$(TOP)/10_routed.odb: $(TOP)/9_groute.odb $(TOP_STAMPS)/10_routed.md5
+	$(call run_openroad,pyxis_tr,10_routed,flow/pyxis_tr/detail_route.tcl)
+
+$(TOP)/final.odb: $(TOP)/10_routed.odb $(TOP_STAMPS)/final.md5
+	$(call run_openroad,pyxis_tr,final,flow/pyxis_tr/finish.tcl)
+
+# The stream reads final.def, which the finish stage writes with final.odb.
+$(TOP)/final.gds: $(TOP)/final.odb $(TOP_STAMPS)/stream.md5
+	@mkdir -p $(TOP)/logs
+	@start=$$SECONDS; \
+	LEVEL=pyxis_tr $(PYTHON_EXE) flow/pyxis_tr/stream.py > $(TOP)/logs/stream.log 2>&1 \
+	  || { tail -n 30 $(TOP)/logs/stream.log; exit 1; }; \
+	echo "pyxis_tr: stream $$((SECONDS - start)) s"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+$(TOP_VIEWS)/pyxis_tr.lef $(TOP_VIEWS)/pyxis_tr.v $(TOP_VIEWS)/pyxis_tr.sdc &: $(TOP)/final.odb $(TOP_STAMPS)/views.md5
+	$(call run_openroad,pyxis_tr,views,flow/pyxis_tr/views.tcl,VIEW=physical)
+
+# One corner a session: with several loaded, every view takes the slow
+# corner's clock-to-output.
+$(TOP_VIEWS)/pyxis_tr_%.lib $(TOP_VIEWS)/pyxis_tr_%.spef: $(TOP)/final.odb $(TOP_STAMPS)/views.md5
+	$(call run_openroad,pyxis_tr,views_$*,flow/pyxis_tr/views.tcl,VIEW=timing CORNER=$(shell echo $* | tr a-z A-Z))
+	$(call no_unmatched,pyxis_tr,views_$*)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# A picture is cheap to redo, so it follows the checkpoint's date alone.
 $(TOP)/7_placed.png: $(TOP)/7_placed.odb flow/pyxis_tr/image.tcl
-	$(call run_openroad,pyxis_tr,image,flow/pyxis_tr/image.tcl,QT_QPA_PLATFORM=offscreen)
+	$(call run_openroad,pyxis_tr,image,flow/pyxis_tr/image.tcl,QT_QPA_PLATFORM=offscreen STAGE=7_placed)
+
+$(TOP)/final.png: $(TOP)/final.odb flow/pyxis_tr/image.tcl
+	$(call run_openroad,pyxis_tr,image_final,flow/pyxis_tr/image.tcl,QT_QPA_PLATFORM=offscreen STAGE=final)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -92,14 +168,25 @@ top-check: $(TOP)/7_placed.odb
 # The damaged copy swaps two tiles, turns one upright, widens a channel,
 # moves a west pin north, puts a north pin on M4 and breaks a chain. Each
 # must be reported.
-top-check-bad: $(TOP)/7_placed.odb
+# $(call check_bad,SOURCE,LOG)
+define check_bad
 	@mkdir -p $(TOP)/logs
-	@LEVEL=pyxis_tr $(OPENROAD) tests/cases/check_floorplan_top_bad.tcl > $(TOP)/logs/check_floorplan_bad_build.log 2>&1 \
-	  || { tail -n 20 $(TOP)/logs/check_floorplan_bad_build.log; exit 1; }
+	@LEVEL=pyxis_tr SOURCE_FILE=$(1) $(OPENROAD) tests/cases/check_floorplan_top_bad.tcl > $(TOP)/logs/$(2)_build.log 2>&1 \
+	  || { tail -n 20 $(TOP)/logs/$(2)_build.log; exit 1; }
 	@if LEVEL=pyxis_tr DESIGN_FILE=$(TOP)/check_floorplan_bad.odb $(OPENROAD) scripts/check_floorplan_top.tcl \
-	    > $(TOP)/logs/check_floorplan_bad.log 2>&1; then \
+	    > $(TOP)/logs/$(2).log 2>&1; then \
 	  echo "check_floorplan_top passed a bad floorplan"; exit 1; fi
 	@for item in tiles/columns tiles/orientation tiles/channels pins/west pins/north scan/stitched; do \
-	  grep -q "^FAIL $$item:" $(TOP)/logs/check_floorplan_bad.log || { echo "check_floorplan_top missed $$item"; exit 1; }; \
+	  grep -q "^FAIL $$item:" $(TOP)/logs/$(2).log || { echo "check_floorplan_top missed $$item"; exit 1; }; \
 	done
 	@echo "check_floorplan_top rejects the bad floorplan as expected"
+endef
+
+top-check-bad: $(TOP)/7_placed.odb
+	$(call check_bad,$<,check_floorplan_bad)
+
+# The same checks on the finished layout, with its fill, tree and repairs
+top-check-final: $(TOP)/final.odb
+	$(call run_openroad,pyxis_tr,check_floorplan_final,scripts/check_floorplan_top.tcl,DESIGN_FILE=$<)
+	@grep -E '^(PASS|FAIL|CHECK)' $(TOP)/logs/check_floorplan_final.log
+	$(call check_bad,$<,check_floorplan_final_bad)

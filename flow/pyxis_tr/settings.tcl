@@ -19,7 +19,7 @@ set func_sdc     constraints/pyxis_tr/func.sdc
 # Tile views
 # ============================================================================
 
-# Copies of the placed tile's abstract, Liberty and netlist, which make
+# Copies of the routed tile's abstract, Liberty and netlist, which make
 # renews only when their content changes
 set tile_master  pyxis_tile
 set tile_views   build/pyxis_tr/tile
@@ -37,6 +37,8 @@ set tile_lib     [dict create \
 # DFFASRHQNx1 stays usable, because the reset synchronizers need it.
 set synth_vts      {LVT RVT}
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+
+set carry_map      kogge-stone
 
 # Delay-oriented ABC script, with no adder map ahead of it
 set abc_script {
@@ -90,7 +92,9 @@ set north_window 3.0
 # Port registers by instance name, held at their own end of the spine
 set west_port_registers {block_samples* block_valid*}
 set east_port_registers {east_*}
-set port_region_width   20.0
+# A port region of 20 um left 2,310 congested global-route cells at the
+# west edge, where 1,024 pins end and 1,024 trips start, and 700 at the east.
+set port_region_width   45.0
 
 set tap_cell     TAPCELL_ASAP7_75t_L
 set tap_distance 25
@@ -139,3 +143,70 @@ set repair_corners         {SS FF}
 set setup_margin           0
 set hold_margin            0
 set max_repair_utilization 70
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The platform's clock wire estimate is 51 ohm/um, and the tree is routed on
+# M5 and above at about 19 ohm/um.
+set clock_wire_layer  M5
+set clock_layers      M4-M7
+
+set trunk_buffer      BUFx16f_ASAP7_75t_L
+set tree_root_buffer  BUFx12f_ASAP7_75t_L
+set tree_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cluster_size      20
+set cluster_diameter  40
+
+# Tap, gate and tile balance after the tree. A BUFx8 driving another one
+# takes about 24 ps at SS.
+set balance_buffer    BUFx8_ASAP7_75t_L
+set balance_step      24.0
+set balance_rounds    8
+
+# From the tree on, repair may use SLVT. The tile outputs leave 600 ps for
+# the segment error sum, which its two adder levels and the trip from the
+# outer tiles miss in LVT at SS.
+set cts_vts           {LVT RVT SLVT}
+
+# Clock and repair buffers are kept out of the port regions, like every cell
+# that is not a port register, and may have to move half a region's width.
+set legal_displacement {60 30}
+
+set port_skew_limit   30.0
+set cts_hold_margin   10
+set cts_setup_margin  0
+
+# Registers that capture the slot strobe and frame marker
+set slot_port_registers {u_control.strobe_captured* u_control.u_recall_sequencer.frame_captured*}
+set clock_slew_limit    60.0
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# Share of each layer's tracks held back from the global router
+set layer_adjustments {
+  M2 0.30
+  M3 0.15
+  M4 0.15
+  M5 0.15
+  M6 0.10
+  M7 0.10
+}
+set congestion_iterations 10
+set route_hold_margin     5
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+set route_end_iteration 64
+
+# ============================================================================
+# Finish
+# ============================================================================
+
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set rcx_rules  $platform/rcx_patterns.rules

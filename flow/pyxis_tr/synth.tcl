@@ -43,7 +43,13 @@ foreach name [lsort -unique $parameters] {
 # Generic synthesis
 # ============================================================================
 
-synth -top $design_top -flatten -noabc
+# Carry chains are mapped to a parallel-prefix adder before the generic
+# mapping. The default left ABC a ripple of majority gates on the phase
+# accumulator and the recall multiply, which the trips to the segments
+# cannot afford.
+synth -top $design_top -flatten -noabc -run :fine
+techmap -map +/techmap.v -map +/choices/$carry_map.v
+synth -top $design_top -flatten -noabc -run fine:
 opt -purge
 
 # Flops keep the name of the register they hold, for equivalence

@@ -1,0 +1,59 @@
+# ============================================================================
+# finish.tcl  Fill, supplies and final database of the top
+# ============================================================================
+
+source flow/pyxis_tr/session.tcl
+
+read_db $build/10_routed.odb
+set_thread_count $thread_count
+
+# ============================================================================
+# Fill and supplies
+# ============================================================================
+
+filler_placement $fill_cells
+global_connect
+check_supplies
+check_placement -verbose
+
+# ============================================================================
+# Figures
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set cells 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [string match FILLER* [$master getName]]} {
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# The router writes one block of lines per marker, each opening with its type.
+set markers 0
+set handle [open [report_file route_drc.rpt]]
+foreach line [split [read $handle] \n] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $handle
+
+set metrics [report_file final_metrics.txt]
+set handle  [open $metrics w]
+puts $handle [format "cells            %d"   $cells]
+puts $handle [format "cell_area_um2    %.1f" $cell_area]
+puts $handle [format "router_markers   %d"   $markers]
+close $handle
+puts [exec cat $metrics]
+
+# ============================================================================
+# Database and DEF
+# ============================================================================
+
+save_stage $build/final.odb
+write_def $build/final.def

@@ -1,0 +1,87 @@
+# ============================================================================
+# global_route.tcl  Global route and repair on route estimates
+# ============================================================================
+
+source flow/pyxis_tr/session.tcl
+
+set ::clock_tree_built 1
+open_top $build/8_cts.odb $repair_corners $cts_vts
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# The router may end with overflow, so that its report and a checkpoint are
+# left to read. Any overflow then stops the stage, since detailed routing
+# must not start from it.
+pin_access
+set congestion [report_file congestion.rpt]
+global_route \
+  -congestion_iterations  $congestion_iterations \
+  -congestion_report_file $congestion \
+  -allow_congestion \
+  -verbose
+
+set overflow 0
+if {[file exists $congestion]} {
+  set handle [open $congestion]
+  foreach line [split [read $handle] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr overflow
+    }
+  }
+  close $handle
+}
+puts "global_route: $overflow congested cells"
+if {$overflow > 0} {
+  save_stage $build/9_groute_congested.odb
+  error "global_route: $overflow congested cells, see [report_file congestion.rpt]"
+}
+
+# ============================================================================
+# Repair on route estimates
+# ============================================================================
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+global_route -start_incremental
+repair_design -max_utilization $max_repair_utilization
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $max_repair_utilization
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $route_hold_margin -max_utilization $max_repair_utilization
+detailed_placement -max_displacement $legal_displacement
+global_route -end_incremental -congestion_report_file [report_file congestion_repair.rpt]
+
+check_placement -verbose
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -global_routing
+set paths [report_file global_route_timing.rpt]
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $paths
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $paths
+
+set metrics [report_file global_route_metrics.txt]
+set handle  [open $metrics w]
+puts $handle [format "overflow         %d"   $overflow]
+puts $handle [format "setup_wns_ss_ps  %.1f" [sta::time_sta_ui [sta::worst_slack_corner [sta::find_corner ss] max]]]
+puts $handle [format "setup_tns_ps     %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $handle [format "hold_wns_ff_ps   %.1f" [sta::time_sta_ui [sta::worst_slack_corner [sta::find_corner ff] min]]]
+close $handle
+puts [exec cat $metrics]
+
+save_stage $build/9_groute.odb
