@@ -15,11 +15,15 @@ gds   = "build/pyxis_tr/final.gds"
 # Hardened tile
 # ============================================================================
 
+# CI judges the top before the tile is routed, with -D tile_views=placed_views
+[vars]
+tile_views = "views"
+
 [[macro]]
 name = "pyxis_tile"
-lef  = "build/pyxis_tile/views/pyxis_tile.lef"
+lef  = "build/pyxis_tile/$tile_views/pyxis_tile.lef"
 gds  = "build/pyxis_tile/final.gds"
-lib  = { slow = "build/pyxis_tile/views/pyxis_tile_ss.lib", typical = "build/pyxis_tile/views/pyxis_tile_tt.lib", fast = "build/pyxis_tile/views/pyxis_tile_ff.lib" }
+lib  = { slow = "build/pyxis_tile/$tile_views/pyxis_tile_ss.lib", typical = "build/pyxis_tile/$tile_views/pyxis_tile_tt.lib", fast = "build/pyxis_tile/$tile_views/pyxis_tile_ff.lib" }
 
 # ============================================================================
 # Modes
@@ -135,3 +139,14 @@ name      = ["h*"]
 modes     = ["shift"]
 input_ns  = [0.0, 1.25]
 output_ns = [0.0, 1.25]
+
+# ============================================================================
+# Coverage
+# ============================================================================
+
+# A tile's Gardner sum is at most 97,665 in magnitude, so |F + P| is at most
+# 8,191 + 16 x 97,665 = 1,570,831 for every KP_SHIFT, below 2^21 - 1.
+[[coverage.exclude]]
+module = "pyxis_timing_loop"
+text   = ["step_sum < STEP_MIN"]
+reason = "no error sum reaches the lower step limit: |F + P| is at most 1,570,831 against 2,097,151"
