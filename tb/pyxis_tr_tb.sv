@@ -820,17 +820,22 @@ module pyxis_tr_tb;
 
   // Monitor: OKAY with no wait outside a data phase, and while in fabric reset
   bit fabric_reset_at_rise = 1'b0;
+  bit fabric_reset_seen    = 1'b0;
   bit data_phase           = 1'b0;
 
+  // A netlist starts from any state, so the port is judged only once a
+  // fabric reset has been sampled.
   always @(posedge fabric_clk) begin
     fabric_reset_at_rise <= !fabric_rst_n;
+    if (!fabric_rst_n)
+      fabric_reset_seen <= 1'b1;
     data_phase           <= bus_busy;
   end
 
   always @(negedge fabric_clk) begin
     if (fabric_reset_at_rise && !fabric_rst_n && (hreadyout !== 1'b1 || hresp !== 1'b0))
       fail("hreadyout/hresp not 1/0 while the fabric domain is in reset");
-    if (!data_phase && fabric_rst_n && (hreadyout !== 1'b1 || hresp !== 1'b0))
+    if (fabric_reset_seen && !data_phase && fabric_rst_n && (hreadyout !== 1'b1 || hresp !== 1'b0))
       fail("hreadyout/hresp not 1/0 outside a data phase");
   end
 
