@@ -70,7 +70,11 @@ following table.
        ``east_valid`` with no input.
      - serious
      - Every clock-gate enable includes the synchronized reset of its domain.
-     - ``test=reset_both`` (from a random start), four-state reset simulation
+     - ``test=reset_both`` (from a random start), and ``make four-state``,
+       which passes in Icarus from an all-X start with both resets at their
+       minimum lengths (three orders at the top, two runs of the tile). The
+       check is optimistic where a ``case`` default reloads a register, so a
+       lost reset there is not seen (listed in the README).
    * - R5
      - A compute reset in slot 12 restarted the slot pointer at 0, and every
        later slot recalled the source of another slot.
@@ -105,8 +109,12 @@ following table.
      - serious
      - Port registers and the spine data path are not gated, and every branch
        below the trunk taps is balanced.
-     - Port-register arrivals at every corner and hold at FF across the tile
-       boundary in flat timing, in the first full pass of the top
+     - Port-register arrivals after the tree of the top, one corner per
+       session. Run top-r3: 16.7, 13.8 and 12.4 ps from the mean at SS, TT
+       and FF, tile-to-spine hold +21.7 ps at FF. Run top-r5, with wider port
+       regions: 37.1 ps at SS, over the limit and still open. Flat timing on
+       the tree database of top-r3 gives +9.5 ps of tile-to-spine hold at FF
+       (an estimate, with placement parasitics at the top).
    * - R9
      - A slot change back to the same source raised no ``east_slot_start``.
      - minor
@@ -136,8 +144,9 @@ following table.
        run top-p2. The die is 394 um wide, so the longest trip is shorter
        than 470 um. The placer put the segment registers beside the west
        port, so the west trip fell in the window stage, whose worst path
-       (tile 8's window inputs) has -2.0 ps. Still open: regions for the
-       segment registers.
+       (tile 8's window inputs) has -2.0 ps. Regions for the segment
+       registers were tried in run top-r2 and withdrawn, because legal
+       placement did not finish. Still open.
    * - S1
      - After a compute reset in slot 16 and a frame shorter than 32 slots, the
        strobe with ``slot_frame`` loaded the prefetched entry of slot 16's

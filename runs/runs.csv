@@ -14,3 +14,8 @@ top-p2,0902fd3,pyxis_tr,placed,-23.5,-205.6,7.7,-,-,5669.6,37618,0.0,-
 tile-r1,uncommitted,pyxis_tile,final,39.0,0.0,4.9,0,0,1447.2,10665,0.0,58.6
 tile-r2,uncommitted,pyxis_tile,final,40.4,0.0,7.8,0,0,1453.7,10738,0.0,58.9
 tile-r3,92ef970,pyxis_tile,final,40.4,0.0,7.8,0,0,1453.7,10738,0.0,58.9
+top-r1,uncommitted,pyxis_tr,placed,-39.9,-109.8,8.1,-,-,5569.4,37381,0.0,-
+top-r2,uncommitted,pyxis_tr,repair,-78.2,-4456.8,0.2,-,-,-,-,-,-
+top-r3,uncommitted,pyxis_tr,cts,-43.1,-129.7,10.0,-,-,5600.6,37572,-,-
+top-r4,uncommitted,pyxis_tr,global route (stopped),-,-,-,11748,-,-,-,-,-
+top-r5,725a3a1,pyxis_tr,cts; global route stopped,-44.8,-111.7,10.0,not reached,-,6240.5,41633,0.8,-

@@ -14,76 +14,94 @@ phase cache at the slot strobe. It is built as 16 copies of one hardened tile
 `pyxis_tile` around a spine, timing loop, phase cache and AHB-Lite registers in
 the top `pyxis_tr`.
 
-![Placed top, run top-p2](runs/pyxis_tr_placed.png)
+![Top after placement, run top-r5](runs/pyxis_tr_placed.png)
 
-The design is **not signed off**. It has been carried through placement at both
-levels; clock trees, routing, GDS and the full `signoff` run are the next step.
+The design is **not signed off**. The tile `pyxis_tile` gives SIGNOFF PASS on
+its routed layout (run tile-r3). The top `pyxis_tr` is placed with its clock
+tree, but its global route does not converge at the west and east port edges,
+so it has no detailed route, GDS or views yet. The RTL is not frozen, because
+the top's open timing paths may still need RTL changes (section Open items).
+The routed tile is shown in runs/pyxis_tile_final.png.
 
 ## Targets and results
 
 The following table compares the specification's targets with the figures
 measured so far. Every figure names the run that made it (runs/runs.csv) and
-the commit it was made from.
+the commit it was made from. Sign-off figures come from `signoff run` on the
+named layout.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 32 samples per stream per cycle | 32 | bench `test=workload`, 40bed26 |
-| West-to-east latency | at most 15 cycles, constant | 6, spread 0 in every run | bench, all 11 runs, 40bed26 |
-| Recall-to-apply | at most 7 cycles | 6 | bench, 40bed26 |
-| Bit-exact against the model | every output bit | 0 mismatches in 11,555 traced cycles | bench `test=trace`, 40bed26 |
-| Tile setup at SS, placed | WNS no worse than -47 ps | +54.0 ps, TNS 0 | tile-p10, ce4e476 |
-| Tile hold at FF, placed | 0 ps | +5.0 ps | tile-p10, ce4e476 |
-| Top setup at SS, placed | WNS no worse than -47 ps | -23.5 ps, TNS -205.6 ps | top-p2, 0902fd3 |
-| Top hold at FF, placed | 0 ps | +7.7 ps | top-p2, 0902fd3 |
-| Tile utilization | 58% | 57.7% | tile-p10, ce4e476 |
-| SLVT share | at most 28% of cells | 0% (tile and top) | tile-p10, top-p2 |
-| Tile cells | 24,000 planned (cap 48,000) | 10,534 | tile-p10, ce4e476 |
-| Top cells, own logic | 20,000 planned (cap 40,000) | 37,618 placed (32,983 synthesized) | top-p2, 0902fd3 |
-| Whole design | about 404,000 cells | 16 x 10,534 + 37,618 = 206,162 | tile-p10, top-p2 |
-| Channels between tiles | at most 10 um | 8 um | top-p2 |
-| Mutants | 26 of 30, 14 of 20 in control | bars met, 3 survivors listed | signoff `--only mutants` on the tile, 40bed26 |
-| Static IR drop, timing at every corner after routing, DRC, LVS | per the limits | not run | |
+| Throughput | 32 samples per stream per cycle | 32 | bench `test=workload`, 1332e36 |
+| West-to-east latency | at most 15 cycles, constant | 6, spread 0 in every run | bench, all 12 runs, 1332e36 |
+| Recall-to-apply | at most 7 cycles | 6 | bench, 1332e36 |
+| Bit-exact against the model | every output bit | 0 mismatches | bench `test=trace`, 1332e36 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | tile-r3 layout, 3b016f1 |
+| Tile setup at SS, signed off | slack at least 0 | +40.4 ps | tile-r3, 3b016f1 |
+| Tile hold at FF, signed off | slack at least 0 | +7.8 ps | tile-r3, 3b016f1 |
+| Tile port-register skew | 30 ps | 21.4 ps | tile-r3, 3b016f1 |
+| Tile clock-pin slew at TT | 60 ps | 18.3 ps | tile-r3, 3b016f1 |
+| Tile IR drop | 1.5% (tile share of 3%) | 0.22% | tile-r3, 3b016f1 |
+| Tile utilization | 58% | 58.9% (final, fill apart) | tile-r3, 3b016f1 |
+| Tile DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | tile-r3, 3b016f1 |
+| Top setup at SS | slack at least 0 | -44.8 ps after the tree (repair estimate, not extracted) | top-r5, 725a3a1 |
+| Top hold at FF | slack at least 0 | +10.0 ps after the tree (estimate) | top-r5, 725a3a1 |
+| Top port-register skew | 30 ps | 16.7 ps in top-r3, 37.1 ps in top-r5 | top-r3, top-r5 |
+| Top global route | no overflow | 11,748 overflow, 3,186 congested cells | top-r4 |
+| Flat timing across the hierarchy | slack at least 0 | -223.3 ps setup at SS into the tiles (estimate) | `make flat-timing` on top-r3's tree |
+| SLVT share | at most 28% of cells | 0.0% tile, 0.8% top (r5) | tile-r3, top-r5 |
+| Channels between tiles | at most 10 um | 8.208 um | top-r5 |
+| Tile cells | 24,000 planned (cap 48,000) | 10,738 placed | tile-r3 |
+| Top cells, own logic | 20,000 planned (cap 40,000) | 41,633 after the tree | top-r5 |
+| Whole design | about 404,000 cells | 16 x 10,738 + 41,633 = 213,441 | tile-r3, top-r5 |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 99.6% and 99.5% | `signoff --only coverage`, 9b1e2ed |
+| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 18, top 30 and 18 | `signoff --only mutants`, 9b1e2ed |
+| Scan flush | every chain | tile 1 chain of 560 flops; top 20 chains on the placed netlist | `make scan-flush`, efd6bf2 |
+| Four-state reset | no control output unknown | pass | `make four-state`, efd6bf2 |
 
 The tile is far below its planned size because its coefficient ROM stores Booth
 selects, so no array multiplier is built (runs/tile-taps.rst). Nothing was
 added to reach the planned size.
 
-## Status
+## Open items
 
-Closed: the specification (doc/specification.rst), the interface
-(doc/interface.rst), the review table (doc/design_review.rst), the bit-exact
-model (model/), the RTL of all five units (rtl/), the bench with its 11 runs
-(tb/), protocol models of the register handshake and the recall (model/murphi/),
-the constraints of both levels by mode (constraints/), and the flow of both
-levels through placement (flow/).
+Each miss stands in signoff/pending with its figure. The main ones are these:
 
-Open: clock trees, routing, GDS and views from routed databases, the full
-`signoff` run at both levels, scan flush simulation, the four-state reset
-simulation, flat timing across the hierarchy, coverage in CI, and RTL freeze.
-The bench does not reach an absence of more than 2^20 cycles (the projection
-is exact modulo 2^25 by construction and checked in the model only).
-
-Three mutants of the tile survive the bench, each in logic whose effect does
-not reach the ports: the Gardner stage's clock-gate enable stuck at 1, the
-reset term of that enable stuck at 0, and the reset of the window-stage valid
-flag removed. The worst placed path of the top runs from `ki_shift` through
-the variable shift into the frequency integrator (run top-p2, -23.5 ps); it is
-to be shortened by registering the shifted error one stage earlier. The top's
-make rules are still keyed on file dates, so a fresh checkout rebuilds the
-top with `make top`.
+- The top's global route overflows at the two port edges, where 1,025 west
+  pins and about 1,029 east pins sit within the spine's 55 um height on M4 and
+  M6 (runs/top-r4.rst, runs/top-r5.rst). Without a route there is no top GDS,
+  no top views and no complete top sign-off; the top's sign-off run stops on
+  the missing layout.
+- The segment error sum misses by about 40 ps at SS after the tree
+  (`g_segment[3]`), since the tile's Gardner outputs leave 600 ps for two adder
+  levels and the trip from the outer tiles.
+- Flat timing finds the window nets into the tiles about 130 ps worse than the
+  top alone, because the tile views' input constraints do not depend on slew
+  and the spine's window wires reach the tiles with about 600 ps of slew at SS.
+  A slew limit on those nets in the top's constraints is the next step.
+- The four-state check is optimistic where a `case` default reloads a
+  register. Scan chains of the top run from 576 to 1,249 flops against a
+  target of about 1,000.
+- Two tile mutants survive (the Gardner stage's clock-gate enable stuck at 1,
+  and its reset term stuck at 0). Both leave every port unchanged once the
+  first reset has acted.
 
 ## Using the repository
 
 The project's test command is `.ci/run`, which runs `make ci`: the model's own
-checks, `signoff run --only lock,design,bench,mutants` at both levels, the
-tile's flow through placement with its failing cases, `signoff run --early` on
-the placed tile and the synthesized top, and the floorplan and scan check of the
-placed tile. It ends with a line `N passed, M failed`.
+checks, `signoff run --only lock,design,bench,mutants,coverage` at both levels,
+the tile's flow through placement with its failing cases, `signoff run --early`
+on the placed tile and on the synthesized top (with the placed tile's views),
+and the floorplan and scan check of the placed tile. It ends with a line
+`N passed, M failed`.
 
 | Command | What it does |
 |---|---|
-| `make tile` | tile synthesis, floorplan, power grid, scan, placement, views and picture |
-| `make top` | the same for the top, reading the placed tile's LEF and Liberty |
+| `make tile` | tile synthesis to GDS, routed views and pictures |
+| `make top` | the top from synthesis to GDS and views, reading the routed tile's views |
+| `make signoff` | both levels to GDS, the `signoff` command at both levels, and the project's own checks with their failing cases |
+| `make scan-flush four-state` | scan flush of every chain on the final netlists, four-state reset simulation |
+| `make final-checks` | flat timing across the hierarchy, SLVT share, final utilization and channels |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 | `make ci` | the landing checks |
 
@@ -95,6 +113,6 @@ link to a cache folder.
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off; only SIGNOFF PASS counts as signed off), Yosys with read_slang,
-OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3, GNU make, the ASAP7
-platform of OpenROAD-flow-scripts at `$FLOW_HOME`, and, for `make model` only,
-rumur.
+OpenROAD and OpenSTA, KLayout with its Python module (`$PYTHON_EXE`),
+Verilator, Icarus Verilog, Python 3, GNU make, the ASAP7 platform of
+OpenROAD-flow-scripts at `$FLOW_HOME`, and, for `make model` only, rumur.
