@@ -188,12 +188,46 @@ proc ports_like {pattern} {
   return $found
 }
 
+# The tiles block M1 to M5, so a west or east pin on a lower layer than M6
+# must lie between the tile rows.
+set spine_low  ""
+set spine_high ""
+dict for {index inst} $tiles {
+  set box [$inst getBBox]
+  if {[$box yMin] == [lindex $row_starts 0]} {
+    set spine_low [expr {$spine_low eq "" ? [$box yMax] : max($spine_low, [$box yMax])}]
+  } else {
+    set spine_high [expr {$spine_high eq "" ? [$box yMin] : min($spine_high, [$box yMin])}]
+  }
+}
+
+proc pins_over_tiles {bterms low high} {
+  if {$low eq "" || $high eq ""} {
+    return [list "tile rows not found"]
+  }
+  set over {}
+  foreach bterm $bterms {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer in {M6 M7}} {
+          continue
+        }
+        if {[$box yMin] < $low || [$box yMax] > $high} {
+          lappend over "[$bterm getName] ($layer over a tile)"
+        }
+      }
+    }
+  }
+  return $over
+}
+
 # West and east pins sit on their edge, each stream in a band of its own,
 # XI, XQ, YI and YQ from north to south
 foreach side {west east} {
   set layers [set ${side}_layers_ok]
   lassign [pin_side [ports_like ${side}_*] $side $layers] off
-  set problems $off
+  set problems [concat $off [pins_over_tiles [ports_like ${side}_*] $spine_low $spine_high]]
   set previous_low ""
   foreach stream {xi xq yi yq} {
     set bterms [ports_like ${side}_$stream]

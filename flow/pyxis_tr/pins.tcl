@@ -46,33 +46,53 @@ proc nearest_track {tracks target} {
   return $best
 }
 
-# Spread the pins evenly over a span of the edge, alternating the two layers,
-# west to east on the north edge and north to south on the others.
-# Neighbours on one layer stay at least two steps apart, so no two of them
-# can snap to the same track.
-proc spread_pins {order edge layers span_start span_end} {
+# Spread the pins evenly over a list of bands {low high layers} that cover
+# one stretch of the edge, west to east on the north edge and north to south
+# on the others. Inside a band the pins alternate its layers. Neighbours on
+# one layer stay more than a pitch apart, so no two of them can snap to the
+# same track.
+proc spread_pins {order edge bands} {
   global die_width die_height pin_length
+  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
   set count [llength $order]
+  set span_start [tcl::mathfunc::min {*}[lmap band $bands {lindex $band 0}]]
+  set span_end   [tcl::mathfunc::max {*}[lmap band $bands {lindex $band 1}]]
   set step  [expr {($span_end - $span_start) / $count}]
-  set tracks {}
-  foreach layer $layers {
-    lappend tracks [layer_tracks $layer]
-    set pitch [[[ord::get_db_tech] findLayer $layer] getPitch]
-    if {2 * $step * [[ord::get_db_block] getDbUnitsPerMicron] <= $pitch} {
-      error "pins: $count pins do not fit [format %.2f [expr {$span_end - $span_start}]] um of the $edge edge"
+  foreach band $bands {
+    set layers [lindex $band 2]
+    foreach layer $layers {
+      if {![info exists tracks($layer)]} {
+        set tracks($layer) [layer_tracks $layer]
+      }
+      set pitch [[[ord::get_db_tech] findLayer $layer] getPitch]
+      if {[llength $layers] * $step * $dbu <= $pitch} {
+        error "pins: $count pins do not fit [format %.2f [expr {$span_end - $span_start}]] um of the $edge edge on $layers"
+      }
     }
   }
+
   set index 0
+  set turn  0
+  set previous_band ""
   foreach name $order {
-    set slot   [expr {$index % [llength $layers]}]
-    set layer  [lindex $layers $slot]
-    set width  [expr {double([[[ord::get_db_tech] findLayer $layer] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
     if {$edge eq "north"} {
       set target [expr {$span_start + ($index + 0.5) * $step}]
     } else {
       set target [expr {$span_end - ($index + 0.5) * $step}]
     }
-    set along  [nearest_track [lindex $tracks $slot] $target]
+    foreach band $bands {
+      lassign $band low high layers
+      if {$target >= $low && $target <= $high} {
+        break
+      }
+    }
+    if {$band ne $previous_band} {
+      set turn 0
+      set previous_band $band
+    }
+    set layer [lindex $layers [expr {$turn % [llength $layers]}]]
+    set width [expr {double([[[ord::get_db_tech] findLayer $layer] getWidth]) / $dbu}]
+    set along [nearest_track $tracks($layer) $target]
     switch $edge {
       west  { set location [list [expr {$pin_length / 2}] $along]; set size [list $pin_length $width] }
       east  { set location [list [expr {$die_width - $pin_length / 2}] $along]; set size [list $pin_length $width] }
@@ -80,6 +100,7 @@ proc spread_pins {order edge layers span_start span_end} {
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
+    incr turn
   }
 }
 
@@ -124,13 +145,24 @@ if {[llength $placed] != [llength [lsort -unique $placed]]} {
 # Placement
 # ============================================================================
 
-# West and east pins face the spine, inside its height less the tile halo.
+# West and east pins cover both tile rows and the spine between them. The
+# tiles block M1 to M5, so over a row the pins use M6 alone and reach the
+# port registers in the spine on M7. Held to the spine height, the 1,025
+# west pins took half the M4 and M6 tracks there, and their wires to the
+# port registers overflowed M2, M4 and M6 along the whole port region.
 set spine_bottom [expr {$south_edge + $tile_height + $macro_halo}]
 set spine_top    [expr {$north_row - $macro_halo}]
-spread_pins $west_order west $west_layers $spine_bottom $spine_top
-spread_pins $east_order east $east_layers $spine_bottom $spine_top
+set rows_top     [expr {$north_row + $tile_height}]
+foreach side {west east} {
+  set layers [set ${side}_layers]
+  set edge_bands [list \
+    [list $south_edge   $spine_bottom $row_pin_layers] \
+    [list $spine_bottom $spine_top    $layers] \
+    [list $spine_top    $rows_top     $row_pin_layers]]
+  spread_pins [set ${side}_order] $side $edge_bands
+}
 
 # North pins sit in a window centred on the central channel.
 set centre [expr {$west_edge + ($tile_columns / 2) * $column_pitch - $channel / 2}]
 set half   [expr {$north_window * $channel / 2}]
-spread_pins $north_order north $north_layers [expr {$centre - $half}] [expr {$centre + $half}]
+spread_pins $north_order north [list [list [expr {$centre - $half}] [expr {$centre + $half}] $north_layers]]

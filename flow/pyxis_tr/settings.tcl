@@ -81,9 +81,10 @@ set macro_halo    1.0
 set macro_step_x 0.432
 set macro_step_y 0.54
 
-set west_layers  {M4 M6}
-set east_layers  {M4 M6}
-set north_layers {M5 M7}
+set west_layers    {M4 M6}
+set east_layers    {M4 M6}
+set north_layers   {M5 M7}
+set row_pin_layers {M6}
 set pin_length   0.240
 
 # North pins span this many channel widths, centred on the central channel
@@ -92,9 +93,11 @@ set north_window 3.0
 # Port registers by instance name, held at their own end of the spine
 set west_port_registers {block_samples* block_valid*}
 set east_port_registers {east_*}
-# A port region of 20 um left 2,310 congested global-route cells at the
-# west edge, where 1,024 pins end and 1,024 trips start, and 700 at the east.
-set port_region_width   45.0
+# A region of 45 um spread the east port registers across the eastern tap
+# and lengthened every pin wire, because placement puts the registers at the
+# far side of the region. The pins now run over the tile rows too, and the
+# region is back at 20 um; its registers still leave one congested column.
+set port_region_width   20.0
 
 set tap_cell     TAPCELL_ASAP7_75t_L
 set tap_distance 25
@@ -186,14 +189,17 @@ set clock_slew_limit    60.0
 # Global route
 # ============================================================================
 
-# Share of each layer's tracks held back from the global router
+# Share of each layer's tracks held back from the global router. With the
+# pins over the tile rows, 0.15 on M3 to M5 and 0.10 on M6 and M7 left 384
+# congested cells, and these values 313, nearly all over the west port
+# registers.
 set layer_adjustments {
   M2 0.30
-  M3 0.15
-  M4 0.15
-  M5 0.15
-  M6 0.10
-  M7 0.10
+  M3 0.10
+  M4 0.10
+  M5 0.10
+  M6 0.05
+  M7 0.05
 }
 set congestion_iterations 10
 set route_hold_margin     5

@@ -49,7 +49,8 @@ foreach index {14 15} {
 # Pins
 # ============================================================================
 
-# An XQ sample moves into the XI band, and an AHB-Lite pin drops to M4.
+# An XQ sample moves into the XI band on M4, over the north tiles, and an
+# AHB-Lite pin drops to M4.
 set die [$block getDieArea]
 set top [expr {double([$die yMax]) / $dbu}]
 place_pin -pin_name {west_xq[0]} -layer M4 -location [list 0.12 [expr {$top - 20.0}]] -pin_size {0.24 0.024} -force_to_die_boundary
