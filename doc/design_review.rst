@@ -112,7 +112,8 @@ following table.
      - Port-register arrivals after the tree of the top, one corner per
        session. Run top-r3: 16.7, 13.8 and 12.4 ps from the mean at SS, TT
        and FF, tile-to-spine hold +21.7 ps at FF. Run top-r5, with wider port
-       regions: 37.1 ps at SS, over the limit and still open. Flat timing on
+       regions: 37.1 ps at SS. Run top-r6, with 20 um regions again: 17.2,
+       14.5 and 13.3 ps. Not yet measured on a routed top. Flat timing on
        the tree database of top-r3 gives +9.5 ps of tile-to-spine hold at FF
        (an estimate, with placement parasitics at the top).
    * - R9

@@ -19,3 +19,4 @@ top-r2,uncommitted,pyxis_tr,repair,-78.2,-4456.8,0.2,-,-,-,-,-,-
 top-r3,uncommitted,pyxis_tr,cts,-43.1,-129.7,10.0,-,-,5600.6,37572,-,-
 top-r4,uncommitted,pyxis_tr,global route (stopped),-,-,-,11748,-,-,-,-,-
 top-r5,725a3a1,pyxis_tr,cts; global route stopped,-44.8,-111.7,10.0,not reached,-,6240.5,41633,0.8,-
+top-r6,uncommitted,pyxis_tr,cts; global route 313 congested cells,-66.5,-269.9,7.8,558,-,6187.9,41837,1.5,-

@@ -14,7 +14,7 @@ phase cache at the slot strobe. It is built as 16 copies of one hardened tile
 `pyxis_tile` around a spine, timing loop, phase cache and AHB-Lite registers in
 the top `pyxis_tr`.
 
-![Top after placement, run top-r5](runs/pyxis_tr_placed.png)
+![Top after placement, run top-r6](runs/pyxis_tr_placed.png)
 
 The design is **not signed off**. The tile `pyxis_tile` gives SIGNOFF PASS on
 its routed layout (run tile-r3). The top `pyxis_tr` is placed with its clock
@@ -44,16 +44,17 @@ named layout.
 | Tile IR drop | 1.5% (tile share of 3%) | 0.22% | tile-r3, 3b016f1 |
 | Tile utilization | 58% | 58.9% (final, fill apart) | tile-r3, 3b016f1 |
 | Tile DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | tile-r3, 3b016f1 |
-| Top setup at SS | slack at least 0 | -44.8 ps after the tree (repair estimate, not extracted) | top-r5, 725a3a1 |
-| Top hold at FF | slack at least 0 | +10.0 ps after the tree (estimate) | top-r5, 725a3a1 |
-| Top port-register skew | 30 ps | 16.7 ps in top-r3, 37.1 ps in top-r5 | top-r3, top-r5 |
-| Top global route | no overflow | 11,748 overflow, 3,186 congested cells | top-r4 |
+| Top setup at SS | slack at least 0 | -66.5 ps after the tree, on the segment 3 error sum (repair estimate, not extracted) | top-r6, d6044ec |
+| Top hold at FF | slack at least 0 | +7.8 ps after the tree (estimate) | top-r6, d6044ec |
+| Top port-register skew | 30 ps | 17.2, 14.5 and 13.3 ps at SS, TT and FF | top-r6, d6044ec |
+| Top clock-pin slew at TT | 60 ps | 36.2 ps | top-r6, d6044ec |
+| Top global route | no overflow | 558 overflow, 313 congested cells (11,748 and 3,186 in top-r4) | top-r6, d6044ec |
 | Flat timing across the hierarchy | slack at least 0 | -223.3 ps setup at SS into the tiles (estimate) | `make flat-timing` on top-r3's tree |
-| SLVT share | at most 28% of cells | 0.0% tile, 0.8% top (r5) | tile-r3, top-r5 |
-| Channels between tiles | at most 10 um | 8.208 um | top-r5 |
+| SLVT share | at most 28% of cells | 0.0% tile, 1.5% top | tile-r3, top-r6 |
+| Channels between tiles | at most 10 um | 8.208 um | top-r6 |
 | Tile cells | 24,000 planned (cap 48,000) | 10,738 placed | tile-r3 |
-| Top cells, own logic | 20,000 planned (cap 40,000) | 41,633 after the tree | top-r5 |
-| Whole design | about 404,000 cells | 16 x 10,738 + 41,633 = 213,441 | tile-r3, top-r5 |
+| Top cells, own logic | 20,000 planned (cap 40,000) | 41,837 after the tree (33,527 synthesized) | top-r6 |
+| Whole design | about 404,000 cells | 16 x 10,738 + 41,837 = 213,645 | tile-r3, top-r6 |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.6% and 99.5% | `signoff --only coverage`, 9b1e2ed |
 | Mutants | 26 of 30, 14 of 20 in control | tile 30 and 18, top 30 and 18 | `signoff --only mutants`, 9b1e2ed |
 | Scan flush | every chain | tile 1 chain of 560 flops; top 20 chains on the placed netlist | `make scan-flush`, efd6bf2 |
@@ -67,21 +68,23 @@ added to reach the planned size.
 
 Each miss stands in signoff/pending with its figure. The main ones are these:
 
-- The top's global route overflows at the two port edges, where 1,025 west
-  pins and about 1,029 east pins sit within the spine's 55 um height on M4 and
-  M6 (runs/top-r4.rst, runs/top-r5.rst). Without a route there is no top GDS,
-  no top views and no complete top sign-off; the top's sign-off run stops on
-  the missing layout.
-- The segment error sum misses by about 40 ps at SS after the tree
-  (`g_segment[3]`), since the tile's Gardner outputs leave 600 ps for two adder
-  levels and the trip from the outer tiles.
+- The top's global route still overflows, now in one column over the west
+  port registers and at the east corners of the spine (run top-r6: 558
+  overflow, 313 congested cells). Spreading the west and east pins over the
+  tile rows took it down from 11,748 (runs/top-r4.rst, runs/top-r6.rst).
+  Lower cell density in the port regions is the next step. Without a route
+  there is no top GDS, no top views and no complete top sign-off; the top's
+  sign-off run stops on the missing layout.
+- The segment error sum misses by 66.5 ps at SS after the tree in run top-r6
+  (`g_segment[3]`, 44.8 ps in top-r5), since the tile's Gardner outputs leave
+  600 ps for two adder levels and the trip from the outer tiles.
 - Flat timing finds the window nets into the tiles about 130 ps worse than the
   top alone, because the tile views' input constraints do not depend on slew
   and the spine's window wires reach the tiles with about 600 ps of slew at SS.
   A slew limit on those nets in the top's constraints is the next step.
 - The four-state check is optimistic where a `case` default reloads a
-  register. Scan chains of the top run from 576 to 1,249 flops against a
-  target of about 1,000.
+  register. The top's longest scan chain holds 1,211 flops against the
+  floorplan check's 1,200, because its chain cuts fall between whole tiles.
 - Two tile mutants survive (the Gardner stage's clock-gate enable stuck at 1,
   and its reset term stuck at 0). Both leave every port unchanged once the
   first reset has acted.
