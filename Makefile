@@ -77,6 +77,7 @@ section_Repair    := Repair
 section_ClockTree := Clock tree
 section_GlobalRoute := Global route
 section_DetailRoute := Detailed route
+section_ECO       := ECO
 section_Finish    := Finish
 
 # $(call settings_upto,SECTION_KEY)

@@ -1,6 +1,7 @@
 {
   "top": "pyxis_tr",
   "files": [
+    "rtl/carry_save_sum.sv",
     "rtl/clock_gate.sv",
     "rtl/pyxis_ahb_slave.sv",
     "rtl/pyxis_control.sv",

@@ -8,12 +8,22 @@ import sys
 
 import klayout.db as db
 
+# Each hardened block follows as a pair of its abstract LEF and its GDS.
 design, def_file, gds_file = sys.argv[1:4]
+blocks = sys.argv[4:]
+if len(blocks) % 2:
+    sys.exit("gds: a block needs its LEF and its GDS")
+block_lefs = [os.path.abspath(path) for path in blocks[0::2]]
+block_gds_files = [os.path.abspath(path) for path in blocks[1::2]]
+for path in block_lefs + block_gds_files:
+    if not os.path.exists(path):
+        sys.exit(f"gds: {path} is missing")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 tags = ["L", "R", "SL"]
 lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lef_files += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{tag}_1x_220121a.lef") for tag in tags]
+lef_files += block_lefs
 cell_gds_files = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{tag}_220121a.gds") for tag in tags]
 
 # ----------------------------------------------------------------------------
@@ -43,6 +53,13 @@ for cell in layout.each_cell():
 
 for file in cell_gds_files:
     layout.read(file)
+
+# A block's stream holds its own copies of the kit's cells and vias, which
+# replace the equal ones read above instead of doubling their shapes.
+block_options = db.LoadLayoutOptions()
+block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for file in block_gds_files:
+    layout.read(file, block_options)
 
 merged = db.Layout()
 merged.dbu = layout.dbu
@@ -80,7 +97,7 @@ for instance in top.each_inst():
     name = instance.cell.name
     streamed_vias[name] = streamed_vias.get(name, 0) + instance.size()
 
-for via in ["VIA12", "VIA23", "VIA34", "VIA45"]:
+for via in sorted(set(["VIA12", "VIA23", "VIA34", "VIA45"]) | set(placed_vias)):
     expected = placed_vias.get(via, 0)
     streamed = streamed_vias.get(f"VIA_{via}", 0)
     print(f"gds: {via} {streamed} in the stream, {expected} in the DEF nets")

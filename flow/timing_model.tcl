@@ -45,4 +45,32 @@ if {$routed} {
   set_propagated_clock [all_clocks]
 }
 
-write_timing_model -library_name ${design_top}_$tag -cell_name $design_top $folder/${design_top}_$tag.lib
+set view $folder/${design_top}_$tag.lib
+write_timing_model -library_name ${design_top}_$tag -cell_name $design_top $view.partial
+
+# ============================================================================
+# Pin limits
+# ============================================================================
+
+# The input constraints hold for a driver like the BUFx4 of the block's own
+# sign-off, and the output arcs for a buffer near the pin. The view states
+# both as pin limits, which the parent's repair then meets. Every pin group
+# gets its limit below its direction, and bus groups keep none.
+set input_slew_limit  80.0
+set output_load_limit 5.0
+
+set handle [open $view.partial]
+set text [read $handle]
+close $handle
+set inputs  [regsub -all {(pin\("[^"]+"\) \{\n(\s*)direction : input;)} $text \
+  "\\1\n\\2max_transition : $input_slew_limit;" text]
+set outputs [regsub -all {(pin\("[^"]+"\) \{\n(\s*)direction : output;)} $text \
+  "\\1\n\\2max_capacitance : $output_load_limit;" text]
+if {$inputs == 0 || $outputs == 0} {
+  error "timing_model: $inputs input and $outputs output pins found in $view.partial"
+}
+set handle [open $view.partial w]
+puts -nonewline $handle $text
+close $handle
+file rename -force $view.partial $view
+puts "timing_model: $inputs inputs limited to $input_slew_limit ps, $outputs outputs to $output_load_limit fF"

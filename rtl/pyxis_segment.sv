@@ -98,15 +98,21 @@ module pyxis_segment #(
   // Gardner segment sum
   // --------------------------------------------------------------------------
 
-  logic [19:0] error_low;
-  logic [19:0] error_high;
-  logic [20:0] error_total;
-  logic        sum_enable;
-  logic        sum_clk;
+  logic [3:0][20:0] error_operands;
+  logic [20:0]      error_total;
+  logic             sum_enable;
+  logic             sum_clk;
 
-  assign error_low   = {tile_errors[0][18], tile_errors[0]} + {tile_errors[1][18], tile_errors[1]};
-  assign error_high  = {tile_errors[2][18], tile_errors[2]} + {tile_errors[3][18], tile_errors[3]};
-  assign error_total = {error_low[19], error_low} + {error_high[19], error_high};
+  for (genvar tile = 0; tile < 4; tile++) begin : g_error_operand
+    assign error_operands[tile] = {{2{tile_errors[tile][18]}}, tile_errors[tile]};
+  end
+
+  carry_save_sum #(
+    .WIDTH (21)
+  ) u_error_sum (
+    .operands (error_operands),
+    .sum      (error_total)
+  );
 
   assign sum_enable = tile_error_valid | ~reset_n;
 

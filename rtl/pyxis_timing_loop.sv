@@ -42,8 +42,7 @@ module pyxis_timing_loop (
   // Central error sum
   // --------------------------------------------------------------------------
 
-  logic [21:0] error_west;
-  logic [21:0] error_east;
+  logic [3:0][22:0]   error_operands;
   logic signed [22:0] error_total;
   logic signed [22:0] integral_term;
   logic signed [22:0] proportional_term;
@@ -52,9 +51,16 @@ module pyxis_timing_loop (
   logic        error_enable;
   logic        error_clk;
 
-  assign error_west  = {segment_errors[0][20], segment_errors[0]} + {segment_errors[1][20], segment_errors[1]};
-  assign error_east  = {segment_errors[2][20], segment_errors[2]} + {segment_errors[3][20], segment_errors[3]};
-  assign error_total = {error_west[21], error_west} + {error_east[21], error_east};
+  for (genvar segment = 0; segment < 4; segment++) begin : g_error_operand
+    assign error_operands[segment] = {{2{segment_errors[segment][20]}}, segment_errors[segment]};
+  end
+
+  carry_save_sum #(
+    .WIDTH (23)
+  ) u_error_sum (
+    .operands (error_operands),
+    .sum      (error_total)
+  );
 
   assign error_enable = error_valid | ~reset_n;
 

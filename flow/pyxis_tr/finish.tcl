@@ -4,7 +4,7 @@
 
 source flow/pyxis_tr/session.tcl
 
-read_db $build/10_routed.odb
+read_db $build/11_eco.odb
 set_thread_count $thread_count
 
 # ============================================================================
@@ -33,21 +33,10 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# The router writes one block of lines per marker, each opening with its type.
-set markers 0
-set handle [open [report_file route_drc.rpt]]
-foreach line [split [read $handle] \n] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
-  }
-}
-close $handle
-
 set metrics [report_file final_metrics.txt]
 set handle  [open $metrics w]
 puts $handle [format "cells            %d"   $cells]
 puts $handle [format "cell_area_um2    %.1f" $cell_area]
-puts $handle [format "router_markers   %d"   $markers]
 close $handle
 puts [exec cat $metrics]
 

@@ -9,6 +9,9 @@ read_sdc $func_sdc
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
+set_placement_padding -instances [get_cells [concat $west_port_registers $east_port_registers]] \
+  -left $port_padding -right $port_padding
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 top_parasitics

@@ -68,8 +68,9 @@ $(TOP_STAMPS)/clock.md5:        $(TOP_TILE) flow/pyxis_tr/report_clock.tcl $(TOP
 $(TOP_STAMPS)/9_groute.md5:     $(TOP_TILE) flow/pyxis_tr/global_route.tcl $(TOP_SESSION) $(TOP_SDC) \
                                 $(TOP)/settings/GlobalRoute.tcl
 $(TOP_STAMPS)/10_routed.md5:    flow/pyxis_tr/detail_route.tcl $(TOP_SESSION) $(TOP)/settings/DetailRoute.tcl
+$(TOP_STAMPS)/11_eco.md5:       $(TOP_TILE) flow/pyxis_tr/eco.tcl $(TOP_SESSION) $(TOP_SDC) $(TOP)/settings/ECO.tcl
 $(TOP_STAMPS)/final.md5:        flow/pyxis_tr/finish.tcl $(TOP_SESSION) $(TOP)/settings/Finish.tcl
-$(TOP_STAMPS)/stream.md5:       flow/pyxis_tr/stream.py $(TILE)/final.gds
+$(TOP_STAMPS)/stream.md5:       flow/gds.py $(TOP)/tile/pyxis_tile.lef $(TILE)/final.gds
 $(TOP_STAMPS)/views.md5:        $(TOP_TILE) flow/pyxis_tr/views.tcl $(TOP_SESSION) $(TOP_SDC) constraints/pyxis_tr/views.sdc \
                                 $(TOP)/settings/Finish.tcl
 
@@ -119,15 +120,19 @@ $(TOP)/9_groute.odb: $(TOP)/8_cts.odb $(TOP_STAMPS)/9_groute.md5
 $(TOP)/10_routed.odb: $(TOP)/9_groute.odb $(TOP_STAMPS)/10_routed.md5
 	$(call run_openroad,pyxis_tr,10_routed,flow/pyxis_tr/detail_route.tcl)
 
-$(TOP)/final.odb: $(TOP)/10_routed.odb $(TOP_STAMPS)/final.md5
+$(TOP)/11_eco.odb: $(TOP)/10_routed.odb $(TOP_STAMPS)/11_eco.md5
+	$(call run_openroad,pyxis_tr,11_eco,flow/pyxis_tr/eco.tcl)
+	$(call no_unmatched,pyxis_tr,11_eco)
+
+$(TOP)/final.odb: $(TOP)/11_eco.odb $(TOP_STAMPS)/final.md5
 	$(call run_openroad,pyxis_tr,final,flow/pyxis_tr/finish.tcl)
 
 # The stream reads final.def, which the finish stage writes with final.odb.
 $(TOP)/final.gds: $(TOP)/final.odb $(TOP_STAMPS)/stream.md5
 	@mkdir -p $(TOP)/logs
 	@start=$$SECONDS; \
-	LEVEL=pyxis_tr $(PYTHON_EXE) flow/pyxis_tr/stream.py > $(TOP)/logs/stream.log 2>&1 \
-	  || { tail -n 30 $(TOP)/logs/stream.log; exit 1; }; \
+	$(PYTHON_EXE) flow/gds.py pyxis_tr $(TOP)/final.def $@ $(TOP)/tile/pyxis_tile.lef $(TILE)/final.gds \
+	  > $(TOP)/logs/stream.log 2>&1 || { tail -n 30 $(TOP)/logs/stream.log; exit 1; }; \
 	echo "pyxis_tr: stream $$((SECONDS - start)) s"
 
 # ----------------------------------------------------------------------------

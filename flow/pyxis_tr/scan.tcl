@@ -237,31 +237,36 @@ set fabric_elements  [keep_pairs $fabric_elements]
 # ============================================================================
 
 # The compute elements are cut into contiguous chains of near equal length.
-# Each cut goes to the element boundary nearest its share of the total, and
-# never between the two stages of a synchronizer.
+# Each cut goes to the element boundary nearest its share of the total, or
+# earlier where a whole tile would take the chain past its limit, and never
+# between the two stages of a synchronizer.
 proc pair_start {element} {
   return [string match *first_stage* [[lindex $element 3] getName]]
 }
 
-proc cut_chains {elements count} {
+proc cut_chains {elements count limit} {
   set total 0
   foreach element $elements {
     incr total [lindex $element 2]
   }
   set chains {}
   set chain  {}
+  set length 0
   set done   0
   set previous {}
   foreach element $elements {
     set weight [lindex $element 2]
     set target [expr {double($total) * ([llength $chains] + 1) / $count}]
     set last   [expr {[llength $chains] == $count - 1}]
-    if {!$last && [llength $chain] > 0 && ($previous eq "" || ![pair_start $previous])
-        && $done + $weight > $target && $target - $done < $done + $weight - $target} {
+    set share  [expr {$done + $weight > $target && $target - $done < $done + $weight - $target}]
+    set full   [expr {$length + $weight > $limit}]
+    if {!$last && [llength $chain] > 0 && ($previous eq "" || ![pair_start $previous]) && ($share || $full)} {
       lappend chains $chain
-      set chain {}
+      set chain  {}
+      set length 0
     }
     lappend chain $element
+    incr length $weight
     incr done $weight
     set previous $element
   }
@@ -286,7 +291,12 @@ foreach bterm [$block getBTerms] {
 set fabric_chain  [expr {$compute_count - 1}]
 set compute_count $fabric_chain
 
-set chains [cut_chains $compute_elements $compute_count]
+set chains [cut_chains $compute_elements $compute_count $chain_limit]
+foreach chain $chains {
+  if {[chain_length $chain] > $chain_limit} {
+    error "scan: a compute chain of [chain_length $chain] flops is over the limit of $chain_limit"
+  }
+}
 if {[llength $chains] != $compute_count} {
   error "scan: cut [llength $chains] compute chains, expected $compute_count"
 }

@@ -72,7 +72,10 @@ set abc_script {
 set tile_columns  8
 set channel_width 8.0
 set channel_limit 10.0
-set spine_height  55.0
+# Every west and east pin wire and port register output crosses the spine at
+# its ends. A spine of 55.08 um left 741 overflow at global route and one of
+# 60.48 um 102 with the lower adjustments below (run top-r7).
+set spine_height  66.0
 set edge_margin   4.0
 set macro_halo    1.0
 
@@ -96,7 +99,7 @@ set east_port_registers {east_*}
 # A region of 45 um spread the east port registers across the eastern tap
 # and lengthened every pin wire, because placement puts the registers at the
 # far side of the region. The pins now run over the tile rows too, and the
-# region is back at 20 um; its registers still leave one congested column.
+# region is back at 20 um.
 set port_region_width   20.0
 
 set tap_cell     TAPCELL_ASAP7_75t_L
@@ -129,6 +132,10 @@ set scan_in_port     scan_in
 set scan_out_port    scan_out
 set chain_density    0.60
 
+# Below the floorplan check's 1,200, so that a chain with two whole tiles
+# still fits
+set chain_limit      1150
+
 # ============================================================================
 # Placement
 # ============================================================================
@@ -136,6 +143,10 @@ set chain_density    0.60
 set min_routing_layer M2
 set max_routing_layer M7
 set place_density     0.60
+
+# Sites of padding at each side of a port register, so that the registers
+# spread over their region and do not pack at its inner edge
+set port_padding      6
 
 # ============================================================================
 # Repair
@@ -189,15 +200,14 @@ set clock_slew_limit    60.0
 # Global route
 # ============================================================================
 
-# Share of each layer's tracks held back from the global router. With the
-# pins over the tile rows, 0.15 on M3 to M5 and 0.10 on M6 and M7 left 384
-# congested cells, and these values 313, nearly all over the west port
-# registers.
+# Share of each layer's tracks held back from the global router. With a
+# spine of 60.48 um, 0.30 on M2 and 0.10 on M3 to M5 left 261 congested
+# cells and these values 91, at the port ends of the spine (run top-r7).
 set layer_adjustments {
-  M2 0.30
-  M3 0.10
-  M4 0.10
-  M5 0.10
+  M2 0.15
+  M3 0.05
+  M4 0.05
+  M5 0.05
   M6 0.05
   M7 0.05
 }
@@ -209,6 +219,17 @@ set route_hold_margin     5
 # ============================================================================
 
 set route_end_iteration 64
+
+# Detailed routing is most of the run, and by then it runs alone
+set route_threads       12
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# Repair on the extracted layout starts below these margins
+set eco_setup_margin 5
+set eco_hold_margin  5
 
 # ============================================================================
 # Finish
