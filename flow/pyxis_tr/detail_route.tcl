@@ -10,8 +10,6 @@ set_thread_count $route_threads
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
 detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer    $max_routing_layer \
   -droute_end_iter      $route_end_iteration \
   -output_drc           [report_file route_drc.rpt] \
   -verbose 1

@@ -89,8 +89,6 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
   global_route -end_incremental -congestion_report_file [report_file congestion_eco.rpt]
 
   detailed_route \
-    -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer    $max_routing_layer \
     -droute_end_iter      $route_end_iteration \
     -output_drc           [report_file eco_drc.rpt] \
     -verbose 1

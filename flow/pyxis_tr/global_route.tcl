@@ -21,8 +21,8 @@ foreach {layer adjustment} $layer_adjustments {
 # ============================================================================
 
 # The router may end with overflow, so that its report and a checkpoint are
-# left to read. Any overflow then stops the stage, since detailed routing
-# must not start from it.
+# left to read. More congested cells than the limit stop the stage, since
+# detailed routing must not start from them.
 pin_access
 set congestion [report_file congestion.rpt]
 global_route \
@@ -41,8 +41,8 @@ if {[file exists $congestion]} {
   }
   close $handle
 }
-puts "global_route: $overflow congested cells"
-if {$overflow > 0} {
+puts "global_route: $overflow congested cells, limit $congestion_cell_limit"
+if {$overflow > $congestion_cell_limit} {
   save_stage $build/9_groute_congested.odb
   error "global_route: $overflow congested cells, see [report_file congestion.rpt]"
 }

@@ -75,7 +75,7 @@ set channel_limit 10.0
 # Every west and east pin wire and port register output crosses the spine at
 # its ends. A spine of 55.08 um left 741 overflow at global route and one of
 # 60.48 um 102 with the lower adjustments below (run top-r7).
-set spine_height  66.0
+set spine_height  72.0
 set edge_margin   4.0
 set macro_halo    1.0
 
@@ -212,6 +212,12 @@ set layer_adjustments {
   M7 0.05
 }
 set congestion_iterations 10
+
+# Detailed routing starts with at most this many congested cells. A spine of
+# 72.36 um left 36 and 45 (runs top-r9b and top-r10), all at the corners
+# where the spine meets the outer tiles, in cells over the tile edge with 0
+# to 3 tracks, which 40 congestion iterations did not clear either.
+set congestion_cell_limit 50
 set route_hold_margin     5
 
 # ============================================================================

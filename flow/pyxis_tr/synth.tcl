@@ -25,6 +25,12 @@ read_slang --top $design_top --blackboxed-module $tile_master {*}$include_args {
 
 hierarchy -check -top $design_top
 
+# Each stream segment keeps its own phase copy, valid bit and preamble bit
+# for its own four tiles. Their inputs are equal, so unmarked they were
+# merged into one register of segment 0 that reached every tile of the die.
+yosys proc
+yosys setattr -set keep 1 c:*.u_segment.phase_copy c:*.u_segment.window_valid c:*.u_segment.window_preamble
+
 # The black box keeps the tile's parameters and local parameters on every
 # instance. Its abstract and Liberty have none, so all are dropped.
 set dump_file $build/tile_parameters.il
