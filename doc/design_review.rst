@@ -113,7 +113,9 @@ following table.
        session. Run top-r3: 16.7, 13.8 and 12.4 ps from the mean at SS, TT
        and FF, tile-to-spine hold +21.7 ps at FF. Run top-r5, with wider port
        regions: 37.1 ps at SS. Run top-r6, with 20 um regions again: 17.2,
-       14.5 and 13.3 ps. Not yet measured on a routed top. Flat timing on
+       14.5 and 13.3 ps. Run top-r10, with the 72.36 um spine: 10.1, 8.0
+       and 7.6 ps, tile-to-spine hold +23.1 ps at SS after the tree. Not yet
+       measured on a routed top. Flat timing on
        the tree database of top-r3 gives +9.5 ps of tile-to-spine hold at FF
        (an estimate, with placement parasitics at the top).
    * - R9
@@ -147,7 +149,12 @@ following table.
        port, so the west trip fell in the window stage, whose worst path
        (tile 8's window inputs) has -2.0 ps. Regions for the segment
        registers were tried in run top-r2 and withdrawn, because legal
-       placement did not finish. Still open.
+       placement did not finish. Run top-r9 found that flat synthesis had
+       merged the four segment copies of the phase, valid and preamble
+       registers into segment 0's, so the phase crossed the whole die on
+       the window stage. With the copies kept, setup at SS met at placement
+       (+0.05 ps, run top-r10, die 394.4 um wide). Not yet measured on a
+       routed top.
    * - S1
      - After a compute reset in slot 16 and a frame shorter than 32 slots, the
        strobe with ``slot_frame`` loaded the prefetched entry of slot 16's

@@ -20,3 +20,9 @@ top-r3,uncommitted,pyxis_tr,cts,-43.1,-129.7,10.0,-,-,5600.6,37572,-,-
 top-r4,uncommitted,pyxis_tr,global route (stopped),-,-,-,11748,-,-,-,-,-
 top-r5,725a3a1,pyxis_tr,cts; global route stopped,-44.8,-111.7,10.0,not reached,-,6240.5,41633,0.8,-
 top-r6,uncommitted,pyxis_tr,cts; global route 313 congested cells,-66.5,-269.9,7.8,558,-,6187.9,41837,1.5,-
+top-r7a,uncommitted,pyxis_tr,cts; global route 399 congested cells,-10.9,-12.2,8.2,741,-,-,41643,-,-
+top-r7b,uncommitted,pyxis_tr,cts; global route 261 congested cells,-50.6,-84.3,8.1,374,-,-,-,-,-
+top-r7b2,uncommitted,pyxis_tr,global route 91 congested cells (lower adjustments),-50.6,-84.3,8.1,102,-,-,-,-,-
+top-r8,uncommitted,pyxis_tr,cts; global route 429 congested cells,-30.7,-216.5,3.3,939,-,-,-,-,-
+top-r9b,uncommitted,pyxis_tr,cts; global route 36 congested cells,-10.5,-353.9,7.3,46,-,-,41985,-,-
+top-r10,ef9e969,pyxis_tr,cts; global route 45 congested cells; repair on route estimate stopped (GRT-0232),-5.4,-15.4,8.8,82,-,-,40599,-,-

@@ -55,14 +55,19 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-global_route -start_incremental
+# The incremental router stops on the congested cells that the limit lets
+# through (GRT-0232, run top-r10), so repair reads the route estimate and the
+# whole design is routed again after legalization.
 repair_design -max_utilization $max_repair_utilization
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $max_repair_utilization
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $route_hold_margin -max_utilization $max_repair_utilization
 detailed_placement -max_displacement $legal_displacement
-global_route -end_incremental -congestion_report_file [report_file congestion_repair.rpt]
+global_route \
+  -congestion_iterations  $congestion_iterations \
+  -congestion_report_file [report_file congestion_repair.rpt] \
+  -allow_congestion
 
 check_placement -verbose
 

@@ -227,7 +227,7 @@ set route_hold_margin     5
 set route_end_iteration 64
 
 # Detailed routing is most of the run, and by then it runs alone
-set route_threads       12
+set route_threads       14
 
 # ============================================================================
 # ECO

@@ -14,14 +14,19 @@ phase cache at the slot strobe. It is built as 16 copies of one hardened tile
 `pyxis_tile` around a spine, timing loop, phase cache and AHB-Lite registers in
 the top `pyxis_tr`.
 
-![Top after placement, run top-r6](runs/pyxis_tr_placed.png)
+![Top after placement, run top-r10](runs/pyxis_tr_placed.png)
 
 The design is **not signed off**. The tile `pyxis_tile` gives SIGNOFF PASS on
-its routed layout (run tile-r3). The top `pyxis_tr` is placed with its clock
-tree, but its global route does not converge at the west and east port edges,
-so it has no detailed route, GDS or views yet. The RTL is not frozen, because
-the top's open timing paths may still need RTL changes (section Open items).
-The routed tile is shown in runs/pyxis_tile_final.png.
+its routed layout (run tile-r3, judged again in full at commit f0dabfd with
+27 checks passed). The top `pyxis_tr` is placed with its clock tree and meets
+setup at placement, but its global route still leaves 45 congested cells at
+the two east corners of the spine, and its repair on the route estimate has
+not yet run to the end (run top-r10). So the top has no finished detailed
+route, GDS or views, and its sign-off run stops on the missing layout.
+
+The RTL is frozen at commit f0dabfd. Its last change, the carry-save error
+sums, came from run top-r8. The routed tile is shown in
+runs/pyxis_tile_final.png.
 
 ## Targets and results
 
@@ -44,20 +49,22 @@ named layout.
 | Tile IR drop | 1.5% (tile share of 3%) | 0.22% | tile-r3, 3b016f1 |
 | Tile utilization | 58% | 58.9% (final, fill apart) | tile-r3, 3b016f1 |
 | Tile DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | tile-r3, 3b016f1 |
-| Top setup at SS | slack at least 0 | -66.5 ps after the tree, on the segment 3 error sum (repair estimate, not extracted) | top-r6, d6044ec |
-| Top hold at FF | slack at least 0 | +7.8 ps after the tree (estimate) | top-r6, d6044ec |
-| Top port-register skew | 30 ps | 17.2, 14.5 and 13.3 ps at SS, TT and FF | top-r6, d6044ec |
-| Top clock-pin slew at TT | 60 ps | 36.2 ps | top-r6, d6044ec |
-| Top global route | no overflow | 558 overflow, 313 congested cells (11,748 and 3,186 in top-r4) | top-r6, d6044ec |
+| Top setup at SS | slack at least 0 | +0.05 ps placed, -5.4 ps after the tree (repair estimates, not extracted) | top-r10, ef9e969 |
+| Top hold at FF | slack at least 0 | +8.8 ps after the tree (estimate) | top-r10, ef9e969 |
+| Top port-register skew | 30 ps | 10.1, 8.0 and 7.6 ps at SS, TT and FF | top-r10, ef9e969 |
+| Top clock-pin slew at TT | 60 ps | 38.8 ps | top-r10, ef9e969 |
+| Top global route | no overflow | 45 congested cells at the east spine corners (741 in top-r7a, 11,748 in top-r4) | top-r10, ef9e969 |
 | Flat timing across the hierarchy | slack at least 0 | -223.3 ps setup at SS into the tiles (estimate) | `make flat-timing` on top-r3's tree |
-| SLVT share | at most 28% of cells | 0.0% tile, 1.5% top | tile-r3, top-r6 |
-| Channels between tiles | at most 10 um | 8.208 um | top-r6 |
+| SLVT share | at most 28% of cells | 0.0% tile, 1.5% top | tile-r3, top-r6 (not yet measured on top-r10) |
+| Channels between tiles | at most 10 um | 8.208 um | top-r10 |
 | Tile cells | 24,000 planned (cap 48,000) | 10,738 placed | tile-r3 |
-| Top cells, own logic | 20,000 planned (cap 40,000) | 41,837 after the tree (33,527 synthesized) | top-r6 |
-| Whole design | about 404,000 cells | 16 x 10,738 + 41,837 = 213,645 | tile-r3, top-r6 |
+| Top cells, own logic | 20,000 planned (cap 40,000) | 40,599 after the tree (33,601 synthesized) | top-r10 |
+| Whole design | about 404,000 cells | 16 x 10,738 + 40,599 = 212,407 | tile-r3, top-r10 |
+| Die outline | reported for the limits | 394.416 x 213.84 um, 84,342 um2 (specification 9.1) | top-r10 |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.6% and 99.5% | `signoff --only coverage`, 9b1e2ed |
-| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 18, top 30 and 18 | `signoff --only mutants`, 9b1e2ed |
+| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 18, top 30 and 18 | `signoff --only mutants`, tile 9b1e2ed, top f0dabfd |
 | Scan flush | every chain | tile 1 chain of 560 flops; top 20 chains on the placed netlist | `make scan-flush`, efd6bf2 |
+| Top scan chains | near 1,000 flops, at most 1,200 | 20 chains, longest 1,150, 0 broken, 0 mixing clocks | `make top-check` on top-r10, ef9e969 |
 | Four-state reset | no control output unknown | pass | `make four-state`, efd6bf2 |
 
 The tile is far below its planned size because its coefficient ROM stores Booth
@@ -68,26 +75,38 @@ added to reach the planned size.
 
 Each miss stands in signoff/pending with its figure. The main ones are these:
 
-- The top's global route still overflows, now in one column over the west
-  port registers and at the east corners of the spine (run top-r6: 558
-  overflow, 313 congested cells). Spreading the west and east pins over the
-  tile rows took it down from 11,748 (runs/top-r4.rst, runs/top-r6.rst).
-  Lower cell density in the port regions is the next step. Without a route
-  there is no top GDS, no top views and no complete top sign-off; the top's
+- The top's global route leaves 45 congested cells at the two east corners of
+  the spine, where the east pins over the tile rows come down to the port
+  registers (run top-r10). A taller spine took the overflow from 741
+  (55.08 um, top-r7a) to 46 (72.36 um, top-r9b), and the stage now lets up
+  to 50 such cells through to detailed routing. Keeping cells out of the
+  spine's corners inside the port regions is the next change to judge.
+- The repair on the route estimate stopped in run top-r10 (GRT-0232 inside
+  the incremental route), after the estimate had read -235.3 ps of setup and
+  -23.0 ps of hold against -5.4 and +8.8 ps on the placement estimate. The
+  stage is rewritten to repair outside the incremental mode, and that
+  version has not run yet. A detailed route of the congested checkpoint was
+  started by hand to test the corner cells (runs/top-r10.rst).
+- Without a finished route there is no top GDS, no top views, no flat timing
+  on routed views and no scan flush on the final top netlist. The top's
   sign-off run stops on the missing layout.
-- The segment error sum misses by 66.5 ps at SS after the tree in run top-r6
-  (`g_segment[3]`, 44.8 ps in top-r5), since the tile's Gardner outputs leave
-  600 ps for two adder levels and the trip from the outer tiles.
-- Flat timing finds the window nets into the tiles about 130 ps worse than the
-  top alone, because the tile views' input constraints do not depend on slew
-  and the spine's window wires reach the tiles with about 600 ps of slew at SS.
-  A slew limit on those nets in the top's constraints is the next step.
+- Until run top-r9, flat synthesis merged the four segment copies of the
+  phase, valid and preamble registers into segment 0's, so one register
+  drove the window shifters of the whole die. Synthesis now keeps them.
 - The four-state check is optimistic where a `case` default reloads a
-  register. The top's longest scan chain holds 1,211 flops against the
-  floorplan check's 1,200, because its chain cuts fall between whole tiles.
+  register.
 - Two tile mutants survive (the Gardner stage's clock-gate enable stuck at 1,
   and its reset term stuck at 0). Both leave every port unchanged once the
   first reset has acted.
+- Two top mutants survive, and both are equivalent at the top's ports. Tile
+  13's `product_valid` stuck at 1 changes only the tile's `res_valid` and
+  `ted_valid`, which the top leaves unread for that tile, since the product
+  register is still gated by the window valid. `!access_write` stuck at 1 in
+  the register bank's read data loads `read_data` at write applies too, but
+  HRDATA samples it only when a read finishes, after that read's own apply
+  has loaded it again. A scratch run of all 12 bench runs with each mutation
+  compared the ports cycle by cycle and found no difference. The second
+  argument rests on the minimum `fabric_rst_n` length of the specification.
 
 ## Using the repository
 
