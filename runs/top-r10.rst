@@ -60,7 +60,15 @@ because the stage stopped before its timing report.
 
 To learn whether the router clears the corner cells, a detailed route was
 started by hand on the congested checkpoint, with the tree's timing and
-without the repair on the route estimate. Its result is given in section 5.
+without the repair on the route estimate, on 14 threads. Its first pass
+took 37 minutes and 24 GB and ended with 21,733 violations, mostly on M2 to
+M4 (eolKeepOut 4,332 and shorts 2,416 on M2), and the second pass still
+stood at about 17,000 after 15 minutes when the run was stopped. That is
+far from converging, so the probe says nothing yet about the corner cells,
+and no routed database was kept::
+
+   Completing 100% with 15452 violations.
+   [INFO DRT-0199]   Number of violations = 21733.
 
 5. Figures
 ==========
@@ -86,7 +94,8 @@ Global-route total overflow             46          about 82
 6. Open
 =======
 
-The repair on the route estimate, its -235.3 ps and the corner cells are
+The repair on the route estimate, its -235.3 ps, the corner cells and the
+router's first-pass violations are
 open. Keeping cells out of the spine's corners at the port ends (a
 placement blockage along the spine's edges inside the port regions) is the
 next change to judge at global route.
