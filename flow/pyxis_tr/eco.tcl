@@ -5,7 +5,7 @@
 source flow/pyxis_tr/session.tcl
 
 set ::clock_tree_built 1
-open_top $build/10_routed.odb $repair_corners $cts_vts
+open_top $build/10_routed.odb $eco_corners $cts_vts
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
@@ -24,11 +24,11 @@ set_thread_count $route_threads
 define_process_corner -ext_model_index 0 X
 
 proc extract_routed {name} {
-  global rcx_rules repair_corners
+  global rcx_rules eco_corners
   extract_parasitics -ext_model_file $rcx_rules
   set spef [report_file $name.spef]
   write_spef $spef
-  foreach corner $repair_corners {
+  foreach corner $eco_corners {
     read_spef -corner [string tolower $corner] $spef
   }
 }
@@ -38,6 +38,83 @@ extract_routed eco_before
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: before repair, setup %.1f ps at SS, hold %.1f ps at FF" $setup_before $hold_before]
+
+# ============================================================================
+# Clock-pin slew
+# ============================================================================
+
+# Sign-off holds every clock pin to 60 ps at the typical corner. A leaf of
+# a gated phase-cache entry spread over 41 by 25 um gave 61.8 ps after the
+# tree (run top-r13), and a BUFx24 in place of its BUFx12f gave 38 ps. The
+# driver of each clock net that has a register, clock gate or tile clock
+# pin above the target at TT moves one step up the ladder, until none is
+# above it or the ladder ends.
+proc clock_pin_slew {pin scene} {
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge [list [sta::find_scene $scene]] max 0 4])}]
+    }
+  }
+  return $worst
+}
+
+proc clock_slew_misses {target} {
+  set misses {}
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+    set slew [clock_pin_slew $pin tt]
+    if {$slew > $target} {
+      lappend misses [list $slew $pin]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $misses]
+}
+
+proc repair_clock_slew {target ladder rounds} {
+  set db [ord::get_db]
+  set resized 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set misses [clock_slew_misses $target]
+    if {[llength $misses] == 0} {
+      break
+    }
+    set drivers {}
+    foreach miss $misses {
+      set iterm [sta::sta_to_db_pin [lindex $miss 1]]
+      foreach term [[$iterm getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+          dict set drivers [[$term getInst] getName] [$term getInst]
+        }
+      }
+    }
+    set stepped 0
+    foreach inst [dict values $drivers] {
+      set index [lsearch -exact $ladder [[$inst getMaster] getName]]
+      if {$index < 0 || $index == [llength $ladder] - 1} {
+        puts "eco: clock driver [$inst getName] ([[$inst getMaster] getName]) is not below the ladder's top"
+        continue
+      }
+      $inst swapMaster [$db findMaster [lindex $ladder [expr {$index + 1}]]]
+      incr stepped
+    }
+    puts [format "eco: clock slew round %d, %d pins above %.1f ps at TT (worst %.1f ps at %s), %d drivers resized" \
+      $round [llength $misses] $target [lindex $misses 0 0] [get_full_name [lindex $misses 0 1]] $stepped]
+    incr resized $stepped
+    if {$stepped == 0} {
+      break
+    }
+  }
+  return $resized
+}
+
+proc worst_clock_slew {} {
+  set misses [clock_slew_misses 0.0]
+  return [lindex $misses 0]
+}
+
+set clock_slew_before [worst_clock_slew]
+puts [format "eco: before repair, clock-pin slew %.1f ps at TT at %s" \
+  [lindex $clock_slew_before 0] [get_full_name [lindex $clock_slew_before 1]]]
 
 # ============================================================================
 # Repair
@@ -51,7 +128,9 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
+set clock_resized [repair_clock_slew $eco_clock_slew_target $clock_driver_ladder $eco_clock_rounds]
+
+if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $clock_resized > 0} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_repair_utilization
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_repair_utilization
@@ -116,6 +195,9 @@ puts $handle [format "setup_wns_before_ps     %.1f" $setup_before]
 puts $handle [format "hold_wns_before_ps      %.1f" $hold_before]
 puts $handle [format "setup_wns_after_ps      %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $handle [format "hold_wns_after_ps       %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $handle [format "clock_slew_before_ps    %.1f" [lindex $clock_slew_before 0]]
+puts $handle [format "clock_slew_after_ps     %.1f" [lindex [worst_clock_slew] 0]]
+puts $handle [format "clock_drivers_resized   %d" $clock_resized]
 close $handle
 puts [exec cat $metrics]
 
