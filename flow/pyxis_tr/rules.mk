@@ -68,7 +68,10 @@ $(TOP_STAMPS)/clock.md5:        $(TOP_TILE) flow/pyxis_tr/report_clock.tcl $(TOP
 $(TOP_STAMPS)/9_groute.md5:     $(TOP_TILE) flow/pyxis_tr/global_route.tcl $(TOP_SESSION) $(TOP_SDC) \
                                 $(TOP)/settings/GlobalRoute.tcl
 $(TOP_STAMPS)/10_routed.md5:    flow/pyxis_tr/detail_route.tcl $(TOP_SESSION) $(TOP)/settings/DetailRoute.tcl
-$(TOP_STAMPS)/11_eco.md5:       $(TOP_TILE) flow/pyxis_tr/eco.tcl $(TOP_SESSION) $(TOP_SDC) $(TOP)/settings/ECO.tcl
+$(TOP_STAMPS)/11_eco_clock.md5: $(TOP_TILE) flow/pyxis_tr/eco_clock.tcl flow/pyxis_tr/eco_session.tcl $(TOP_SESSION) \
+                                $(TOP_SDC) $(TOP)/settings/ECO.tcl
+$(TOP_STAMPS)/11_eco.md5:       $(TOP_TILE) flow/pyxis_tr/eco.tcl flow/pyxis_tr/eco_session.tcl $(TOP_SESSION) $(TOP_SDC) \
+                                $(TOP)/settings/ECO.tcl
 $(TOP_STAMPS)/final.md5:        flow/pyxis_tr/finish.tcl $(TOP_SESSION) $(TOP)/settings/Finish.tcl
 $(TOP_STAMPS)/stream.md5:       flow/gds.py $(TOP)/tile/pyxis_tile.lef $(TILE)/final.gds
 $(TOP_STAMPS)/views.md5:        $(TOP_TILE) flow/pyxis_tr/views.tcl $(TOP_SESSION) $(TOP_SDC) constraints/pyxis_tr/views.sdc \
@@ -120,7 +123,12 @@ $(TOP)/9_groute.odb: $(TOP)/8_cts.odb $(TOP_STAMPS)/9_groute.md5
 $(TOP)/10_routed.odb: $(TOP)/9_groute.odb $(TOP_STAMPS)/10_routed.md5
 	$(call run_openroad,pyxis_tr,10_routed,flow/pyxis_tr/detail_route.tcl)
 
-$(TOP)/11_eco.odb: $(TOP)/10_routed.odb $(TOP_STAMPS)/11_eco.md5
+# Clock-pin slew first, then setup and hold on the layout with its new leaves
+$(TOP)/11_eco_clock.odb: $(TOP)/10_routed.odb $(TOP_STAMPS)/11_eco_clock.md5
+	$(call run_openroad,pyxis_tr,11_eco_clock,flow/pyxis_tr/eco_clock.tcl)
+	$(call no_unmatched,pyxis_tr,11_eco_clock)
+
+$(TOP)/11_eco.odb: $(TOP)/11_eco_clock.odb $(TOP_STAMPS)/11_eco.md5
 	$(call run_openroad,pyxis_tr,11_eco,flow/pyxis_tr/eco.tcl)
 	$(call no_unmatched,pyxis_tr,11_eco)
 

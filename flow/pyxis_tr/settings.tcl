@@ -246,12 +246,12 @@ set route_threads       14
 set eco_setup_margin 5
 set eco_hold_margin  5
 
-# The stage times the typical corner too, for the clock-pin slew, which
+# The ECO stages time the typical corner too, for the clock-pin slew, which
 # sign-off judges there (limit 60 ps). The target leaves 5 ps for the
-# rerouted leaf nets; a driver steps up the ladder a round at a time.
-set eco_corners         {SS TT FF}
+# rerouted leaves. A leaf above it is split in two, a single load's driver
+# steps up the ladder.
+set eco_corners           {SS TT FF}
 set eco_clock_slew_target 55.0
-set eco_clock_rounds    3
 set clock_driver_ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # ============================================================================

@@ -1,0 +1,137 @@
+# ============================================================================
+# eco_session.tcl  Routed top session and incremental reroute for the ECOs
+# ============================================================================
+
+source flow/pyxis_tr/session.tcl
+
+# The routed checkpoint with the slow, typical and fast corners, functional
+# constraints, propagated clocks and the global router's layers
+proc eco_open {odb} {
+  global func_sdc eco_corners cts_vts min_routing_layer max_routing_layer clock_layers
+  global layer_adjustments route_threads
+  set ::clock_tree_built 1
+  open_top $odb $eco_corners $cts_vts
+  read_sdc $func_sdc
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_thread_count $route_threads
+  define_process_corner -ext_model_index 0 X
+}
+
+# Extraction of the routed layout, read for every corner
+proc extract_routed {name} {
+  global rcx_rules eco_corners
+  extract_parasitics -ext_model_file $rcx_rules
+  set spef [report_file $name.spef]
+  write_spef $spef
+  foreach corner $eco_corners {
+    read_spef -corner [string tolower $corner] $spef
+  }
+}
+
+# ============================================================================
+# Clock-pin slew
+# ============================================================================
+
+# Worst slew of a pin at one corner, over both edges
+proc clock_pin_slew {pin scene} {
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge [list [sta::find_scene $scene]] max 0 4])}]
+    }
+  }
+  return $worst
+}
+
+# Register, clock gate and tile clock pins above the target at TT, worst first
+proc clock_slew_misses {target} {
+  set misses {}
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+    set slew [clock_pin_slew $pin tt]
+    if {$slew > $target} {
+      lappend misses [list $slew $pin]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $misses]
+}
+
+proc worst_clock_slew {} {
+  return [lindex [clock_slew_misses 0.0] 0]
+}
+
+# ============================================================================
+# Incremental reroute
+# ============================================================================
+
+# Masters of every instance, taken before a repair
+proc eco_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Cells that are new, resized or named in moved are legalized, all others
+# stay locked in place; every net on them loses its wires, and the global
+# and detailed routers route those nets again. A route with violations
+# stops the stage and is kept for debugging. The layout is extracted again.
+proc eco_reroute {masters moved tag} {
+  global legal_displacement route_end_iteration build
+  set block [ord::get_db_block]
+  set changed {}
+  set locked  {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+        || [lsearch -exact $moved $name] >= 0} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  join_port_groups
+  detailed_placement -max_displacement $legal_displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "$tag: [llength $changed] new, resized or moved cells, [dict size $nets] nets rerouted ($destroyed had wires)"
+  global_route -end_incremental -congestion_report_file [report_file congestion_$tag.rpt]
+
+  detailed_route \
+    -droute_end_iter $route_end_iteration \
+    -output_drc      [report_file ${tag}_drc.rpt] \
+    -verbose 1
+
+  set violations [drt::detailed_route_num_drvs]
+  puts "$tag: $violations router violations"
+  if {$violations > 0} {
+    save_stage $build/$tag.failed.odb
+    error "$tag: detailed_route left $violations violations, see [report_file ${tag}_drc.rpt]"
+  }
+  extract_routed ${tag}_after
+  return [llength $changed]
+}
