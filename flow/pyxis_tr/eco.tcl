@@ -24,7 +24,10 @@ puts [format "eco: before repair, setup %.1f ps, hold %.1f ps (worst of SS, TT a
 # the nets of new and resized cells are routed again.
 set repaired 0
 if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
-  global_route -congestion_report_file [report_file congestion_eco_full.rpt]
+  global_route \
+    -congestion_iterations  $congestion_iterations \
+    -congestion_report_file [report_file congestion_eco_full.rpt] \
+    -allow_congestion
   set masters [eco_masters]
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_repair_utilization
