@@ -4,7 +4,8 @@
 
 source flow/pyxis_tr/session.tcl
 
-read_db $build/11_eco.odb
+# The routed or repaired checkpoint that make names
+read_db $build/$::env(FINISH_INPUT).odb
 set_thread_count $thread_count
 
 # ============================================================================

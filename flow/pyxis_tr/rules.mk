@@ -132,8 +132,14 @@ $(TOP)/11_eco.odb: $(TOP)/11_eco_clock.odb $(TOP_STAMPS)/11_eco.md5
 	$(call run_openroad,pyxis_tr,11_eco,flow/pyxis_tr/eco.tcl)
 	$(call no_unmatched,pyxis_tr,11_eco)
 
-$(TOP)/final.odb: $(TOP)/11_eco.odb $(TOP_STAMPS)/final.md5
-	$(call run_openroad,pyxis_tr,final,flow/pyxis_tr/finish.tcl)
+# The ECO stages stand out of the chain for now: on top-r13's clean route,
+# the clock ECO's detailed route of 21 rerouted nets met 738,336 violations
+# at 30% of its first pass and was stopped, so the finish reads the routed
+# checkpoint as it stands (make build/pyxis_tr/11_eco_clock.odb runs them).
+TOP_FINISH_INPUT := 10_routed
+
+$(TOP)/final.odb: $(TOP)/$(TOP_FINISH_INPUT).odb $(TOP_STAMPS)/final.md5
+	$(call run_openroad,pyxis_tr,final,flow/pyxis_tr/finish.tcl,FINISH_INPUT=$(TOP_FINISH_INPUT))
 
 # The stream reads final.def, which the finish stage writes with final.odb.
 $(TOP)/final.gds: $(TOP)/final.odb $(TOP_STAMPS)/stream.md5
