@@ -258,5 +258,12 @@ set clock_driver_ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # Finish
 # ============================================================================
 
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The placer matches a filler's implant to its neighbours, so every Vt that
+# the top uses needs its own fillers (LVT alone stopped the first finish of
+# top-r13 with DPL-0050, no fillers for RVTN).
+set fill_cells {
+  FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
 set rcx_rules  $platform/rcx_patterns.rules
