@@ -121,6 +121,22 @@ proc eco_reroute {masters moved tag} {
   puts "$tag: [llength $changed] new, resized or moved cells, [dict size $nets] nets rerouted ($destroyed had wires)"
   global_route -end_incremental -congestion_report_file [report_file congestion_$tag.rpt]
 
+  # The detailed router routes every net that has guides, over the wires it
+  # has. In a session of its own the global router writes guides for every
+  # net, so the clock ECO's first route of top-r13 met 738,336 violations at
+  # 30% of its first pass. A net that kept its wires loses its guides, and
+  # only the nets above are routed again (on the routed tile, 5 nets with
+  # their wires destroyed gave 40 wires to route, against 76,729 with every
+  # guide kept).
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
+      $net clearGuides
+      incr kept
+    }
+  }
+  puts "$tag: $kept routed nets keep their wires and lose their guides"
+
   detailed_route \
     -droute_end_iter $route_end_iteration \
     -output_drc      [report_file ${tag}_drc.rpt] \
