@@ -22,20 +22,24 @@ puts [format "eco: before repair, setup %.1f ps, hold %.1f ps (worst of SS, TT a
 # checkpoint's guides alone stopped repair with RSZ-0074, "found route to
 # 1 pins, expected 29", in its first move). The detailed wires stay; only
 # the nets of new and resized cells are routed again.
-set repaired 0
-if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
-  global_route \
-    -congestion_iterations  $congestion_iterations \
-    -congestion_report_file [report_file congestion_eco_full.rpt] \
-    -allow_congestion
-  set masters [eco_masters]
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_repair_utilization
-  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_repair_utilization
-  set repaired [eco_reroute $masters {} eco]
-} else {
-  puts "eco: both margins met, nothing to repair"
-}
+#
+# Sign-off's electrical check found 65 pins over the 320 ps slew limit at
+# SS and 11 tile outputs over their 5 fF (res_samples of g_tile[8], up to
+# 7.5 fF) on the routed top of top-r13, so the electrical repair runs every
+# time, before setup and hold, with the scan enable released as after the
+# tree.
+global_route \
+  -congestion_iterations  $congestion_iterations \
+  -congestion_report_file [report_file congestion_eco_full.rpt] \
+  -allow_congestion
+set masters [eco_masters]
+global_route -start_incremental
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -max_utilization $max_repair_utilization
+set_case_analysis 0 [get_ports $scan_enable_port]
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_repair_utilization
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_repair_utilization
+set repaired [eco_reroute $masters {} eco]
 
 # ============================================================================
 # Figures
