@@ -117,9 +117,11 @@ following table.
        and 7.6 ps, tile-to-spine hold +23.1 ps at SS after the tree. Run
        top-r13, with the port regions holding their own gates and buffers:
        21.5, 17.3 and 15.1 ps, tile-to-spine hold +28.8 ps at FF after the
-       tree. Not yet measured on a routed top. Flat timing on
-       the tree database of top-r3 gives +9.5 ps of tile-to-spine hold at FF
-       (an estimate, with placement parasitics at the top).
+       tree. On the routed top (sign-off run top-r13-so1) the port-register
+       offsets pass at every corner; flat timing on sign-off's extracted
+       netlists gives +12.4 ps of hold out of the tiles and +15.6 ps into
+       them at FF. Hold misses of -8.0 ps remain on three phase-cache scan
+       paths inside the top, outside this finding.
    * - R9
      - A slot change back to the same source raised no ``east_slot_start``.
      - minor

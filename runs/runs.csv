@@ -34,3 +34,5 @@ top-r12,55d8d3d,pyxis_tr,cts; global route 958 congested cells along the port re
 top-r12b,uncommitted,pyxis_tr,cts; global route 1005 congested cells (row pin share 0.15),-0.5,-0.5,6.5,2169,-,-,-,-,-
 top-r13,c12bba3,pyxis_tr,global route 0 overflow; repair on route estimate; detailed route first pass 13285 violations (stopped with the session),-26.1,-207.8,-6.1,0,13285,-,38890,-,-
 top-r13b,uncommitted,pyxis_tr,global route 0 overflow (density 0.50); detailed-route probe 12357 violations after pass 0,-71.1,-501.9,2.2,0,12357,-,-,-,-
+top-r13-route,4830306,pyxis_tr,detailed route 0 violations after 9 passes (7239 s; 14 threads),-,-,-,0,0,-,-,-,-
+top-r13-so1,3df0315,pyxis_tr,signed-off figures of the routed top without ECO (signoff run top-r13-so1),-37.1,-393.1,-8.0,0,0,6338.6,44057,0.4,-

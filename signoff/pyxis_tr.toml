@@ -83,7 +83,21 @@ reason = "held until the request falls, and sampled only after the synchronized 
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flops are swapped for scan flops and stitched after the floorplan; the RTL ties scan_out low and leaves scan_in unread"
+reason = "flops are swapped for scan flops and stitched after the floorplan; the RTL ties scan_out low, leaves scan_in unread and ties each tile's scan_in low, which the stitched chains drive (those tile pins cannot be listed here, see the pending list)"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["hburst", "hprot", "hmastlock", "htrans[0]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[30]", "hwdata[31]"]
+reason = "the AHB-Lite slave takes single transfers and ignores burst, protection and lock; SEQ and NONSEQ are taken alike; no register of the map has bits 13 to 15 or 30 and 31"
+
+[[allow]]
+what   = "constant_output"
+names  = ["hrdata[31]"]
+reason = "bit 31 reads 0 in every register of the map: the ID is 0x5059_5452 and every other register leaves it reserved"
 
 # ============================================================================
 # Port drivers, loads and scan budgets

@@ -14,20 +14,24 @@ phase cache at the slot strobe. It is built as 16 copies of one hardened tile
 `pyxis_tile` around a spine, timing loop, phase cache and AHB-Lite registers in
 the top `pyxis_tr`.
 
-![Top after placement, run top-r13](runs/pyxis_tr_placed.png)
+![Routed top, run top-r13](runs/pyxis_tr_final.png)
 
 The design is **not signed off**. The tile `pyxis_tile` gives SIGNOFF PASS on
 its routed layout (run tile-r3, judged again in full at commit f0dabfd with
-27 checks passed). The top `pyxis_tr` is placed with its clock tree and its
-global route has no overflow on any layer; after repair on the route
-estimate it reads -26.1 ps of setup and -6.1 ps of hold (run top-r13,
-commit c12bba3, with the stage fix of b9ce9e1). Its detailed route has not
-finished, so the top has no GDS or views yet, and its sign-off run stops on
-the missing layout.
+27 checks passed). The top `pyxis_tr` is routed with no router violation,
+streamed and judged in full once (sign-off run top-r13-so1 on run top-r13):
+routing (no open or short), DRC on the drawn windows, LVS, antenna, grid,
+power, gatesim on the final netlist and 16 more checks pass, while setup
+(-37.1 ps at SS), hold (-8.0 ps at FF), clock-pin slew (86.0 ps at TT), the
+electrical limits, the VSS drop (3.58%) and the tile scan pins in the
+equivalence checks stand open in signoff/pending. The ECO stages that would
+repair slack, slew and the clock leaves are written but stand out of the
+chain, since their incremental detailed route has not yet finished on the
+top (runs/top-r13.rst, section 5).
 
 The RTL is frozen at commit f0dabfd. Its last change, the carry-save error
 sums, came from run top-r8. The routed tile is shown in
-runs/pyxis_tile_final.png.
+runs/pyxis_tile_final.png, the placed top in runs/pyxis_tr_placed.png.
 
 ## Targets and results
 
@@ -50,22 +54,25 @@ named layout.
 | Tile IR drop | 1.5% (tile share of 3%) | 0.22% | tile-r3, 3b016f1 |
 | Tile utilization | 58% | 58.9% (final, fill apart) | tile-r3, 3b016f1 |
 | Tile DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | tile-r3, 3b016f1 |
-| Top setup at SS | slack at least 0 | -26.1 ps, TNS -207.8 ps on the route estimate after repair (not extracted) | top-r13, c12bba3 |
-| Top hold at FF | slack at least 0 | -6.1 ps on the route estimate after repair (not extracted) | top-r13, c12bba3 |
-| Top port-register skew | 30 ps | 21.5, 17.3 and 15.1 ps at SS, TT and FF, after the tree | top-r13, c12bba3 |
-| Top clock-pin slew at TT | 60 ps | 61.8 ps after the tree, at u_control.u_phase_cache.freq[139] (miss) | top-r13, c12bba3 |
+| Top setup at SS | slack at least 0 | -37.1 ps signed off, 40 of 15,951 endpoints (no ECO) | top-r13-so1 on top-r13 |
+| Top hold at FF | slack at least 0 | -8.0 ps signed off, 3 endpoints (no ECO) | top-r13-so1 on top-r13 |
+| Top port-register skew | 30 ps | passes in sign-off; 21.5, 17.3 and 15.1 ps at SS, TT and FF after the tree | top-r13-so1; top-r13 |
+| Top clock-pin slew at TT | 60 ps | 86.0 ps at u_control.u_phase_cache.freq[122], 47 of 7,096 pins (miss) | top-r13-so1 on top-r13 |
+| Top IR drop | 1.5% (top share of 3%) | VSS 3.58% at (222.7, 142.0) um (miss); VDD passes | top-r13-so1 on top-r13 |
+| Top routing, DRC, LVS | no open, short or class beyond a stock block's | pass (DRC on 176 of 880 windows) | top-r13-so1 on top-r13 |
 | Top global route | no overflow | 0 on every layer (45 congested cells in top-r10, 741 in top-r7a) | top-r13, c12bba3 |
-| Flat timing across the hierarchy | slack at least 0 | -223.3 ps setup at SS into the tiles (estimate) | `make flat-timing` on top-r3's tree |
-| SLVT share | at most 28% of cells | 0.0% tile, 1.5% top | tile-r3, top-r6 (not yet measured on top-r13) |
+| Top detailed route | no violation | 0 after 9 passes, 1 h 58 min on 14 threads | top-r13, 4830306 |
+| Flat timing across the hierarchy | slack at least 0 | -58.6 ps setup at SS into g_tile[14], -8.0 ps hold at FF (miss) | `make flat-timing` on top-r13-so1 and tile-r3 |
+| SLVT share | at most 28% of cells | 0.4% (800 of 215,867 logic cells, top and 16 tiles) | `make slvt-share` on top-r13 and tile-r3 |
 | Channels between tiles | at most 10 um | 8.208 um | top-r13 |
 | Tile cells | 24,000 planned (cap 48,000) | 10,738 placed | tile-r3 |
-| Top cells, own logic | 20,000 planned (cap 40,000) | 38,890 after repair on the route estimate (33,601 synthesized) | top-r13 |
-| Whole design | about 404,000 cells | 16 x 10,738 + 38,890 = 210,698 | tile-r3, top-r13 |
+| Top cells, own logic | 20,000 planned (cap 40,000) | 44,057 in the final layout, fill and taps apart (33,585 synthesized; sign-off size passes) | top-r13 |
+| Whole design | about 404,000 cells | 215,867 logic cells, top and 16 tiles | `make slvt-share` on top-r13 and tile-r3 |
 | Die outline | reported for the limits | 394.416 x 213.84 um, 84,342 um2 (specification 9.1) | top-r13 floorplan log |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.6% and 99.5% | `signoff --only coverage`, 9b1e2ed |
 | Mutants | 26 of 30, 14 of 20 in control | tile 30 and 18, top 30 and 18 | `signoff --only mutants`, tile 9b1e2ed, top f0dabfd |
-| Scan flush | every chain | tile 1 chain of 560 flops; top 20 chains on the placed netlist | `make scan-flush`, efd6bf2 |
-| Top scan chains | near 1,000 flops, at most 1,200 | 20 chains, longest 1,150, 0 broken, 0 mixing clocks | `make top-check` on top-r13, c12bba3 |
+| Scan flush | every chain | tile 1 chain of 560 flops; top 20 chains on the final netlist, longest 1,150 | `make scan-flush-top` on top-r13 views |
+| Top scan chains | near 1,000 flops, at most 1,200 | 20 chains, longest 1,150, 0 broken, 0 mixing clocks | `make top-check-final` on top-r13 |
 | Four-state reset | no control output unknown | pass | `make four-state`, efd6bf2 |
 
 The tile is far below its planned size because its coefficient ROM stores Booth
@@ -76,23 +83,34 @@ added to reach the planned size.
 
 Each miss stands in signoff/pending with its figure. The main ones are these:
 
-- The top's detailed route has not finished. Its global route has no
-  overflow since run top-r13: the edge margins beside the tile rows hold no
-  cells, a fifth of each side's pins sits over each row, the cells that serve
-  one port register alone join its region, the placement density is 0.35,
-  and M2 and M3 are held back for pin access (runs/top-r11.rst to
-  top-r13.rst). The first detailed-route pass of top-r13 ended with 13,285
-  violations, mostly on M2, in 23 minutes on 14 threads (top-r13b: 12,357
-  in 30 minutes on 8); the run was stopped in its second pass, and whether
-  the passes converge is not yet known.
-- After repair on the route estimate the top reads -26.1 ps of setup and
-  -6.1 ps of hold (run top-r13); the ECO stage on the extracted route
-  (flow/pyxis_tr/eco.tcl) has not run yet.
-- The clock-pin slew at TT is 61.8 ps after the tree of run top-r13 (limit
-  60 ps), at one phase-cache register.
-- Without a finished route there is no top GDS, no top views, no flat timing
-  on routed views and no scan flush on the final top netlist. The top's
-  sign-off run stops on the missing layout.
+- Top slack misses by -37.1 ps of setup at SS and -8.0 ps of hold at FF
+  (sign-off run top-r13-so1); flat timing reads -58.6 ps into g_tile[14]
+  and the same hold miss. The clock-pin slew reaches 86.0 ps at TT on seven
+  phase-cache entry leaves of 16 to 18 registers each (limit 60 ps; 61.8 ps
+  on the tree's estimate), and 65 pins exceed the 320 ps slew limit at SS,
+  11 tile outputs their 5 fF, and 12 ports have no buffer.
+- The ECO stages (flow/pyxis_tr/eco_clock.tcl, eco.tcl) stand out of the
+  chain: the clock ECO splits each such leaf in two (49.9 ps on the tree's
+  estimate) and the timing ECO runs electrical, setup and hold repair, but
+  their incremental detailed route has not finished on the top. The first
+  attempt rerouted every net (the global router's own session writes guides
+  for all nets; they are now cleared for nets that keep their wires), the
+  second was killed for memory beside a sign-off run, and on the routed
+  tile the same reroute kept 59 M1 and M2 spacing violations over four
+  passes (runs/top-r13.rst, section 5).
+- The static VSS drop of the top is 3.58% at (222.7, 142.0) um against its
+  1.5% share; VDD passes. The cause is not yet read.
+- equiv and rtl fail on the 16 tile `scan_in` pins, which the stitched
+  chains drive and the RTL ties low: `[[inserted]]` takes top ports only, so
+  they cannot be listed (a `tool:` row in signoff/pending). The scan flush
+  on the final netlist shifts through all 20 chains and the tiles, and the
+  other 1,744 tile inputs match. rtl also leaves one register undecided
+  (u_control.u_recall_sequencer.product[21]).
+- The timing figures that the top's view sessions write
+  (final_timing_*.txt) are not used: those sessions read the functional SDC
+  on top of views.sdc, and they disagree with sign-off.
+- Detailed routing of the top takes about two hours on 14 threads and 25 GB
+  (run top-r13), so it cannot run beside a sign-off run or a second route.
 - Until run top-r9, flat synthesis merged the four segment copies of the
   phase, valid and preamble registers into segment 0's, so one register
   drove the window shifters of the whole die. Synthesis now keeps them.
