@@ -178,6 +178,14 @@ markers in 16 rules that stock blocks break too, not judged), lvs (traced
 to the cells' pins), corners, parasitics, sdc, constrained, exceptions,
 levels. Figures: die 84,342 um2, cell area 6,338.6 um2, wire 795,880 um.
 
+Run top-r13-so2 repeated the whole run with --record, after the pending
+list lost its sixteen empty rows and the structure items their [[allow]]
+entries: 23 checks passed, antenna read N/A (the kit has no antenna rules),
+equiv, rtl, ir, slack, clocks and electrical stayed open with the figures
+above, and record failed only on its own pending row, which the run read
+before it wrote the 19 figures to runs/signoff.csv; the row is removed.
+Excerpt: runs/top-r13-signoff.txt.
+
 8. Own checks on the finished top
 =================================
 

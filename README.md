@@ -19,12 +19,15 @@ the top `pyxis_tr`.
 The design is **not signed off**. The tile `pyxis_tile` gives SIGNOFF PASS on
 its routed layout (run tile-r3, judged again in full at commit f0dabfd with
 27 checks passed). The top `pyxis_tr` is routed with no router violation,
-streamed and judged in full once (sign-off run top-r13-so1 on run top-r13):
-routing (no open or short), DRC on the drawn windows, LVS, antenna, grid,
-power, gatesim on the final netlist and 16 more checks pass, while setup
-(-37.1 ps at SS), hold (-8.0 ps at FF), clock-pin slew (86.0 ps at TT), the
+streamed and judged in full (sign-off runs top-r13-so1 and, with
+--record, top-r13-so2 on run top-r13; excerpt in runs/top-r13-signoff.txt):
+23 checks pass, among them routing (no open or short), DRC on the drawn
+windows, LVS, grid, power and gatesim on the final netlist. Setup (-37.1 ps
+at SS), hold (-8.0 ps at FF), clock-pin slew (86.0 ps at TT), the
 electrical limits, the VSS drop (3.58%) and the tile scan pins in the
-equivalence checks stand open in signoff/pending. The ECO stages that would
+equivalence checks stand open in signoff/pending; the verdict was FAIL only
+on the record row, which had nothing left to fail and is now removed.
+The ECO stages that would
 repair slack, slew and the clock leaves are written but stand out of the
 chain, since their incremental detailed route has not yet finished on the
 top (runs/top-r13.rst, section 5).
