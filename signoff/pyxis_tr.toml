@@ -80,10 +80,10 @@ reason = "held until the request falls, and sampled only after the synchronized 
 # ============================================================================
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "g_tile*.u_tile/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flops are swapped for scan flops and stitched after the floorplan; the RTL ties scan_out low, leaves scan_in unread and ties each tile's scan_in low, which the stitched chains drive (those tile pins cannot be listed here, see the pending list)"
+reason = "flops are swapped for scan flops and stitched after the floorplan; the RTL ties scan_out low, leaves scan_in unread and ties each tile's scan_in low, which the stitched chains drive and which functional mode holds at its RTL value"
 
 # ============================================================================
 # Structure

@@ -192,6 +192,32 @@ join_port_groups
 detailed_placement -max_displacement $legal_displacement
 
 # ============================================================================
+# Leaf split
+# ============================================================================
+
+# The leaves are cut before the balance, which then sees their new arrivals.
+# Each round splits the leaves still above the target (clock_split.tcl).
+source flow/pyxis_tr/clock_split.tcl
+set split_index 0
+for {set round 0} {$round < $cts_leaf_split_rounds} {incr round} {
+  estimate_parasitics -placement
+  set worst [worst_clock_slew ss]
+  lassign [split_slow_leaves $cts_leaf_slew_target ss clock_split $split_index] split resized skipped moved
+  incr split_index $split
+  puts [format "cts: leaf round %d, worst clock-pin slew %.1f ps at SS at %s; %d split, %d resized, %d left" \
+    $round [lindex $worst 0] [get_full_name [lindex $worst 1]] $split $resized $skipped]
+  if {$split + $resized == 0} {
+    break
+  }
+  join_port_groups
+  detailed_placement -max_displacement $legal_displacement
+}
+estimate_parasitics -placement
+set worst [worst_clock_slew ss]
+puts [format "cts: after the leaf split, worst clock-pin slew %.1f ps at SS at %s, %d leaves split" \
+  [lindex $worst 0] [get_full_name [lindex $worst 1]] $split_index]
+
+# ============================================================================
 # Tap and tile balance
 # ============================================================================
 

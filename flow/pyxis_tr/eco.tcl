@@ -45,7 +45,7 @@ set repaired [eco_reroute $masters {} eco]
 # Figures
 # ============================================================================
 
-set clock_after [worst_clock_slew]
+set clock_after [worst_clock_slew tt]
 set metrics [report_file eco_metrics.txt]
 set handle  [open $metrics w]
 puts $handle [format "setup_wns_before_ps     %.1f" $setup_before]

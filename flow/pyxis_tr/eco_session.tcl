@@ -32,36 +32,7 @@ proc extract_routed {name} {
   }
 }
 
-# ============================================================================
-# Clock-pin slew
-# ============================================================================
-
-# Worst slew of a pin at one corner, over both edges
-proc clock_pin_slew {pin scene} {
-  set worst 0.0
-  foreach vertex [$pin vertices] {
-    foreach edge {rise fall} {
-      set worst [expr {max($worst, [$vertex slew_scenes_string $edge [list [sta::find_scene $scene]] max 0 4])}]
-    }
-  }
-  return $worst
-}
-
-# Register, clock gate and tile clock pins above the target at TT, worst first
-proc clock_slew_misses {target} {
-  set misses {}
-  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
-    set slew [clock_pin_slew $pin tt]
-    if {$slew > $target} {
-      lappend misses [list $slew $pin]
-    }
-  }
-  return [lsort -real -decreasing -index 0 $misses]
-}
-
-proc worst_clock_slew {} {
-  return [lindex [clock_slew_misses 0.0] 0]
-}
+source flow/pyxis_tr/clock_split.tcl
 
 # ============================================================================
 # Incremental reroute

@@ -61,17 +61,39 @@ report_worst_slack -min
 # The incremental router stops on the congested cells that the limit lets
 # through (GRT-0232, run top-r10), so repair reads the route estimate and the
 # whole design is routed again after legalization.
-repair_design -max_utilization $max_repair_utilization
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $max_repair_utilization
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $route_hold_margin -max_utilization $max_repair_utilization
-join_port_groups
-detailed_placement -max_displacement $legal_displacement
-global_route \
-  -congestion_iterations  $congestion_iterations \
-  -congestion_report_file [report_file congestion_repair.rpt] \
-  -allow_congestion
+#
+# On top-r13 this repair reached +0.06 ps of setup, the legalization and the
+# second route took it to -26.1 ps and extraction to -37.1 ps at SS; 65 pins
+# stayed above the 320 ps slew limit and 11 tile outputs above 5 fF. Repair
+# therefore aims past the limits by margins, and runs a second round on the
+# second route. The electrical repair releases the scan_en case, like the
+# tree's, so that shift-only nets are repaired too.
+proc route_repair {setup_margin} {
+  global max_repair_utilization route_hold_margin route_slew_margin route_cap_margin
+  global scan_enable_port legal_displacement congestion_iterations
+  estimate_parasitics -global_routing
+  unset_case_analysis [get_ports $scan_enable_port]
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin \
+    -max_utilization $max_repair_utilization
+  set_case_analysis 0 [get_ports $scan_enable_port]
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin $route_hold_margin -max_utilization $max_repair_utilization
+  join_port_groups
+  detailed_placement -max_displacement $legal_displacement
+  global_route \
+    -congestion_iterations  $congestion_iterations \
+    -congestion_report_file [report_file congestion_repair.rpt] \
+    -allow_congestion
+  estimate_parasitics -global_routing
+  puts [format "global_route: after repair at %.0f ps margin, setup %.1f ps, hold %.1f ps" \
+    $setup_margin [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+foreach margin $route_setup_margins {
+  route_repair $margin
+}
 
 check_placement -verbose
 

@@ -50,7 +50,7 @@ foreach pair $grid_connects {
 
 # The tiles' M5 straps are their supply pins. The top's M6 straps cross them.
 define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo $pdn_tile_halo
 foreach pair $tile_connects {
   add_pdn_connect -grid tiles -layers $pair
 }

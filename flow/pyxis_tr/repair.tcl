@@ -9,6 +9,48 @@ read_sdc $func_sdc
 top_parasitics
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+
+# Sign-off wants a buffer at every digital port. Twelve ports of run top-r13
+# were wired straight to registers or gates (fabric_rst_n, haddr[1:0],
+# hready, hreadyout and seven more), since repair buffers only long nets.
+# Each signal port whose net reaches logic gets a buffer of its own; clock
+# ports and ports that reach buffers alone keep theirs. Unread inputs reach
+# nothing and stay as they are.
+set block [ord::get_db_block]
+set port_buffer_count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  # Verilog keeps instances and wires in one name space, so the buffer and
+  # its new net take different names.
+  set name [string trimright [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _] _]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+      -buffer_name port_buffer_$name -net_name port_net_$name
+  } else {
+    insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$bterm getName]] \
+      -buffer_name port_buffer_$name -net_name port_net_$name
+  }
+  incr port_buffer_count
+  puts "repair: buffered port [$bterm getName]"
+}
+puts "repair: $port_buffer_count ports buffered"
+
+# ============================================================================
 # Electrical repair
 # ============================================================================
 

@@ -62,15 +62,17 @@ $(TOP_STAMPS)/5_global.md5:     $(TOP_TILE) flow/pyxis_tr/place.tcl $(TOP_SESSIO
 $(TOP_STAMPS)/6_repair.md5:     $(TOP_TILE) flow/pyxis_tr/repair.tcl $(TOP_SESSION) $(TOP_SDC) $(TOP)/settings/Repair.tcl
 $(TOP_STAMPS)/7_placed.md5:     flow/pyxis_tr/detail_place.tcl $(TOP_SESSION) $(TOP)/settings/Repair.tcl
 $(TOP_STAMPS)/report.md5:       $(TOP_TILE) flow/pyxis_tr/report.tcl $(TOP_SESSION) $(TOP_SDC) $(TOP)/settings/Repair.tcl
-$(TOP_STAMPS)/8_cts.md5:        $(TOP_TILE) flow/pyxis_tr/cts.tcl $(TOP_SESSION) $(TOP_SDC) $(TOP)/settings/ClockTree.tcl
+$(TOP_STAMPS)/8_cts.md5:        $(TOP_TILE) flow/pyxis_tr/cts.tcl flow/pyxis_tr/clock_split.tcl $(TOP_SESSION) $(TOP_SDC) $(TOP)/settings/ClockTree.tcl
 $(TOP_STAMPS)/clock.md5:        $(TOP_TILE) flow/pyxis_tr/report_clock.tcl $(TOP_SESSION) $(TOP_SDC) \
                                 $(TOP)/settings/ClockTree.tcl
 $(TOP_STAMPS)/9_groute.md5:     $(TOP_TILE) flow/pyxis_tr/global_route.tcl $(TOP_SESSION) $(TOP_SDC) \
                                 $(TOP)/settings/GlobalRoute.tcl
 $(TOP_STAMPS)/10_routed.md5:    flow/pyxis_tr/detail_route.tcl $(TOP_SESSION) $(TOP)/settings/DetailRoute.tcl
-$(TOP_STAMPS)/11_eco_clock.md5: $(TOP_TILE) flow/pyxis_tr/eco_clock.tcl flow/pyxis_tr/eco_session.tcl $(TOP_SESSION) \
+$(TOP_STAMPS)/11_eco_clock.md5: $(TOP_TILE) flow/pyxis_tr/eco_clock.tcl flow/pyxis_tr/eco_session.tcl \
+                                flow/pyxis_tr/clock_split.tcl $(TOP_SESSION) \
                                 $(TOP_SDC) $(TOP)/settings/ECO.tcl
-$(TOP_STAMPS)/11_eco.md5:       $(TOP_TILE) flow/pyxis_tr/eco.tcl flow/pyxis_tr/eco_session.tcl $(TOP_SESSION) $(TOP_SDC) \
+$(TOP_STAMPS)/11_eco.md5:       $(TOP_TILE) flow/pyxis_tr/eco.tcl flow/pyxis_tr/eco_session.tcl flow/pyxis_tr/clock_split.tcl \
+                                $(TOP_SESSION) $(TOP_SDC) \
                                 $(TOP)/settings/ECO.tcl
 $(TOP_STAMPS)/final.md5:        flow/pyxis_tr/finish.tcl $(TOP_SESSION) $(TOP)/settings/Finish.tcl
 $(TOP_STAMPS)/stream.md5:       flow/gds.py $(TOP)/tile/pyxis_tile.lef $(TILE)/final.gds

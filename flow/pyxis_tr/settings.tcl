@@ -123,6 +123,14 @@ set straps {
 }
 set grid_connects  {{M1 M2} {M2 M5} {M5 M6} {M6 M7}}
 set tile_connects  {{M5 M6}}
+# Clearance of the top's straps from the tiles, west, south, east and north.
+# The spine's rows end at the tiles' 1.0 um placement halo, and with the same
+# clearance the M5 straps stopped 0.096 um further out, 7 nm short of the
+# VSS rail of the spine's top row (142.004 against 142.011 um) and of its
+# bottom row: those rails reached no strap, and the cells on them drew their
+# ground along 390 um of M1 and M2 (VSS drop 3.58%, run top-r13-so1). At
+# 0.8 um the straps pass the last rails of the spine by 0.18 um.
+set pdn_tile_halo  {1.0 0.8 1.0 0.8}
 set top_cut_pitch  {0.34 0.08}
 
 # ============================================================================
@@ -159,6 +167,9 @@ set port_padding      6
 # ============================================================================
 
 set repair_vts             {LVT RVT}
+set clock_ports            {clk fabric_clk}
+# Buffer that repair puts at a port wired straight to logic
+set port_buffer            BUFx4_ASAP7_75t_L
 set repair_corners         {SS FF}
 set setup_margin           0
 set hold_margin            0
@@ -202,6 +213,15 @@ set cts_setup_margin  0
 set slot_port_registers {u_control.strobe_captured* u_control.u_recall_sequencer.frame_captured*}
 set clock_slew_limit    60.0
 
+# Leaf split after the tree (clock_split.tcl). Sign-off reads clock-pin slew
+# at TT on the extracted layout, where top-r13's worst pin reached 86.0 ps
+# against 61.8 ps on the tree's placement estimate (a factor of 1.39). The
+# tree session has SS and FF loaded, and SS is the slower, so a target of
+# 42 ps at SS on the estimate leaves the routed TT slew near 58 ps at worst.
+set cts_leaf_slew_target 42.0
+set cts_leaf_split_rounds 3
+set clock_driver_ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
 # ============================================================================
 # Global route
 # ============================================================================
@@ -227,7 +247,14 @@ set congestion_iterations 10
 # where the spine meets the outer tiles, in cells over the tile edge with 0
 # to 3 tracks, which 40 congestion iterations did not clear either.
 set congestion_cell_limit 50
-set route_hold_margin     5
+set route_hold_margin     10
+# Setup margin of each repair round on the route estimate, and the share by
+# which electrical repair aims below the slew and capacitance limits. Top-r13
+# lost 26 ps to legalization and the second route, and 11 ps more to
+# extraction, after a repair to 0 ps.
+set route_setup_margins   {25 15}
+set route_slew_margin     20
+set route_cap_margin      20
 
 # ============================================================================
 # Detailed route
@@ -252,7 +279,6 @@ set eco_hold_margin  5
 # steps up the ladder.
 set eco_corners           {SS TT FF}
 set eco_clock_slew_target 55.0
-set clock_driver_ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # ============================================================================
 # Finish

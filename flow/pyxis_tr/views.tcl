@@ -54,26 +54,9 @@ if {$::env(VIEW) eq "physical"} {
 
   write_timing_model -library_name ${design_top}_$tag -cell_name $design_top $views/${design_top}_$tag.lib
 
-  # ============================================================================
-  # Routed timing
-  # ============================================================================
-
-  # The functional constraints again, with their drivers, for the run record
-  read_sdc $func_sdc
-  set_propagated_clock [all_clocks]
-
-  set paths [report_file final_timing_$tag.rpt]
-  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $paths
-  report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $paths
-  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $paths
-
-  set metrics [report_file final_timing_$tag.txt]
-  set handle  [open $metrics w]
-  puts $handle [format "corner          %s"  $corner]
-  puts $handle [format "setup_wns_ps    %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-  puts $handle [format "setup_tns_ps    %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-  puts $handle [format "hold_wns_ps     %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  puts $handle [format "hold_tns_ps     %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
-  close $handle
-  puts [exec cat $metrics]
+  # The routed timing of the top is read by sign-off and by the flat timing
+  # check. These sessions wrote figures of their own until run top-r13, from
+  # the functional SDC read over views.sdc, which then mixed both sets of
+  # constraints (setup +82.6 ps, hold -44.8 ps at SS there, against sign-off's
+  # -37.1 and -8.0 ps); they write none now.
 }
