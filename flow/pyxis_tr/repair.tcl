@@ -9,15 +9,39 @@ read_sdc $func_sdc
 top_parasitics
 
 # ============================================================================
+# Electrical repair
+# ============================================================================
+
+repair_design -max_utilization $max_repair_utilization
+
+# ============================================================================
+# Setup repair
+# ============================================================================
+
+top_parasitics
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization
+
+# ============================================================================
+# Hold repair at the ports
+# ============================================================================
+
+# Clocks are still ideal, so only paths from input ports with a zero minimum
+# delay miss here, and their buffers stay valid after the tree.
+top_parasitics
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization
+
+# ============================================================================
 # Port buffers
 # ============================================================================
 
 # Sign-off wants a buffer at every digital port. Twelve ports of run top-r13
 # were wired straight to registers or gates (fabric_rst_n, haddr[1:0],
-# hready, hreadyout and seven more), since repair buffers only long nets.
-# Each signal port whose net reaches logic gets a buffer of its own; clock
-# ports and ports that reach buffers alone keep theirs. Unread inputs reach
-# nothing and stay as they are.
+# hready, hreadyout and seven more); the others had repair or hold buffers.
+# After the repairs, each signal port whose net still reaches logic gets a
+# buffer of its own; clock ports and ports that reach buffers alone keep
+# theirs. Unread inputs reach nothing and stay as they are. Ahead of the
+# repairs this step buffered 2,116 ports, most of which repair buffers
+# anyway.
 set block [ord::get_db_block]
 set port_buffer_count 0
 foreach bterm [$block getBTerms] {
@@ -49,28 +73,6 @@ foreach bterm [$block getBTerms] {
   puts "repair: buffered port [$bterm getName]"
 }
 puts "repair: $port_buffer_count ports buffered"
-
-# ============================================================================
-# Electrical repair
-# ============================================================================
-
-repair_design -max_utilization $max_repair_utilization
-
-# ============================================================================
-# Setup repair
-# ============================================================================
-
-top_parasitics
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization
-
-# ============================================================================
-# Hold repair at the ports
-# ============================================================================
-
-# Clocks are still ideal, so only paths from input ports with a zero minimum
-# delay miss here, and their buffers stay valid after the tree.
-top_parasitics
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization
 
 top_parasitics
 report_worst_slack -max
