@@ -36,3 +36,4 @@ top-r13,c12bba3,pyxis_tr,global route 0 overflow; repair on route estimate; deta
 top-r13b,uncommitted,pyxis_tr,global route 0 overflow (density 0.50); detailed-route probe 12357 violations after pass 0,-71.1,-501.9,2.2,0,12357,-,-,-,-
 top-r13-route,4830306,pyxis_tr,detailed route 0 violations after 9 passes (7239 s; 14 threads),-,-,-,0,0,-,-,-,-
 top-r13-so1,3df0315,pyxis_tr,signed-off figures of the routed top without ECO (signoff run top-r13-so1),-37.1,-393.1,-8.0,0,0,6338.6,44057,0.4,-
+tile-r4,a7e7979,pyxis_tile,final (rebuilt on a new machine; signoff run tile-r4-so1),4.2,0.0,6.5,0,0,1453.8,-,-,-
