@@ -37,3 +37,6 @@ top-r13b,uncommitted,pyxis_tr,global route 0 overflow (density 0.50); detailed-r
 top-r13-route,4830306,pyxis_tr,detailed route 0 violations after 9 passes (7239 s; 14 threads),-,-,-,0,0,-,-,-,-
 top-r13-so1,3df0315,pyxis_tr,signed-off figures of the routed top without ECO (signoff run top-r13-so1),-37.1,-393.1,-8.0,0,0,6338.6,44057,0.4,-
 tile-r4,a7e7979,pyxis_tile,final (rebuilt on a new machine; signoff run tile-r4-so1),4.2,0.0,6.5,0,0,1453.8,-,-,-
+top-r14-place,52e6c3f,pyxis_tr,placed (edge-rail straps; port buffers),-30.8,-81.3,15.0,-,-,5897.8,41686,0.0,-
+top-r14-cts,52e6c3f,pyxis_tr,cts with leaf split (62 leaves; clock-pin slew 37.8 ps at TT on the estimate),-7.0,-20.3,4.7,-,-,-,-,-,-
+top-r14-groute,52e6c3f,pyxis_tr,global route 0 overflow; two repair rounds (margins 25 and 15 ps),-7.2,-7.2,0.5,0,-,-,-,-,-

@@ -1,0 +1,114 @@
+.. ============================================================================
+.. top-r14.rst  Edge rails, port buffers, leaf split and two route repairs
+.. ============================================================================
+
+==========================================================
+top-r14: Edge Rails, Port Buffers, Leaf Split, Two Repairs
+==========================================================
+
+1. Run
+======
+
+The build folder of top-r13 was gone, so the top was built again from
+synthesis, on the views of tile-r4 (runs/tile-r4.rst), with the changes of
+commits f62f74e and 52e6c3f. Each answers a miss of sign-off run
+top-r13-so1:
+
+================================  ============================================
+Miss in top-r13-so1               Change
+================================  ============================================
+VSS drop 3.58% at (222.7, 142.0)  The top's straps keep 0.8 um from the tiles
+um, top row of the spine          to the north and south instead of 1.0 um
+                                  (settings pdn_tile_halo). Read on 3_pdn.odb:
+                                  with 1.0 um the M5 VSS straps ended at
+                                  y = 142.004 um, 7 nm short of the VSS rail
+                                  of the spine's top row (142.011 to 142.029
+                                  um), and began at 71.836 um, above the VSS
+                                  rail of its bottom row (71.811 to 71.829
+                                  um). Those two rails had no via to M5 along
+                                  the spine, and the cells of both rows drew
+                                  their ground through 390 um of M1 and M2.
+                                  With 0.8 um the straps run from 71.649 to
+                                  142.137 um, and each of the top's 1,924 VDD
+                                  and 1,913 VSS M2 rails has a stack to M5.
+12 ports with no buffer           After the repairs of the placed top, every
+                                  signal port whose net still reaches a cell
+                                  other than a buffer gets a BUFx4 (2,115
+                                  ports: at this stage most west and east
+                                  ports are wired straight to their
+                                  registers; in top-r13 hold and repair
+                                  buffers later stood at most of them).
+Clock-pin slew 86.0 ps at TT on   After the tree, every leaf with a pin above
+seven phase-cache leaves          42 ps at SS on the placement estimate is cut
+                                  in two (flow/pyxis_tr/clock_split.tcl,
+                                  shared with the clock ECO); top-r13 read
+                                  86.0 ps routed against 61.8 ps estimated.
+Setup -37.1 ps, hold -8.0 ps,     Repair on the route estimate runs twice,
+65 pins over 320 ps, 11 tile      each round with legalization and a full
+outputs over 5 fF                 global route after it, at setup margins of
+                                  25 and 15 ps and hold margin 10 ps, with
+                                  slew and capacitance margins of 20%, and
+                                  with the scan_en case released for the
+                                  electrical repair (shift-only nets were not
+                                  repaired there before).
+================================  ============================================
+
+2. Placement and tree
+=====================
+
+======================================  ==================  =================
+Figure                                  top-r13             top-r14
+======================================  ==================  =================
+Global placement (s)                    -                   703
+Setup WNS / TNS at SS, placed (ps)      -32.6 / -44.5       -30.8 / -81.3
+Hold WNS at FF, placed (ps)             -                   +15.0
+Cells placed                            38,890              41,686
+Setup WNS after the tree (ps)           -67.1               -7.0
+Setup TNS after the tree (ps)           -1,132.0            -20.3
+Hold WNS after the tree (ps)            +5.9                +4.7
+Port-register offset SS / TT / FF (ps)  21.5 / 17.3 / 15.1  20.7 / 16.7 / 14.5
+Clock-pin slew at TT, estimate (ps)     61.8                37.8
+======================================  ==================  =================
+
+The leaf split read 66.4 ps at SS on the estimate at
+u_control.u_phase_cache.g_entry[3].entry_phase[6] and cut 56 leaves in its
+first round, 3 in each of the next two; the worst pin then stayed at 46.8 ps
+at SS (u_control.u_phase_cache.freq[380]), above the 42 ps target, so the
+last rounds split halves of leaves that were already cut without lowering
+it. The tree's hold repair needed few buffers: the port buffers give the
+west inputs the delay that 2,964 hold buffers gave in top-r13. The tap
+balance ended its eight rounds with the earliest group 23.7 ps before the
+latest (one buffer step is 24 ps).
+
+3. Global route
+===============
+
+No overflow on any layer (882,905 um)::
+
+   Total   7600096   1392790   18.33%   0 / 0 / 0
+   global_route: 0 congested cells, limit 50
+
+================================  ===========  ===========  ==========
+Route estimate at SS and FF       first route  round 1      round 2
+================================  ===========  ===========  ==========
+Setup margin of the repair (ps)   -            25           15
+Setup WNS after repair (ps)       -86.1        +24.8        +15.3
+Setup WNS after legalization and  -            -12.9        -7.2
+the next route (ps)
+Hold WNS after that route (ps)    -11.0        -1.0         +0.5
+Cells joined to port regions      -            39           6
+================================  ===========  ===========  ==========
+
+Each legalization cost 20 to 38 ps of setup: the cells that serve one port
+register alone move into its region (up to 212 um). After the second round
+one endpoint misses, by 7.2 ps (TNS -7.2 ps), on a path that begins with a
+hold buffer::
+
+   g_segment[3].u_segment.error_sum[3]/QN
+   hold30479 (HB4xp67, 110.9 ps) ... 12 cells
+   u_timing_loop.integral_term[3]/D          slack -7.2 ps
+   launch clock 490.5 ps, capture clock 427.0 ps
+
+The stage took 1,002 s (top-r13: 692 s with one round). In top-r13 the
+same stage ended at -26.1 ps of setup (TNS -207.8 ps) and -6.1 ps of hold.
+Detailed routing started from this route.
