@@ -74,6 +74,8 @@ $(TOP_STAMPS)/11_eco_clock.md5: $(TOP_TILE) flow/pyxis_tr/eco_clock.tcl flow/pyx
 $(TOP_STAMPS)/11_eco.md5:       $(TOP_TILE) flow/pyxis_tr/eco.tcl flow/pyxis_tr/eco_session.tcl flow/pyxis_tr/clock_split.tcl \
                                 $(TOP_SESSION) $(TOP_SDC) \
                                 $(TOP)/settings/ECO.tcl
+$(TOP_STAMPS)/11_eco_vt.md5:    $(TOP_TILE) flow/pyxis_tr/eco_vt.tcl flow/pyxis_tr/eco_session.tcl flow/pyxis_tr/clock_split.tcl \
+                                $(TOP_SESSION) $(TOP_SDC) $(TOP)/settings/ECO.tcl
 $(TOP_STAMPS)/final.md5:        flow/pyxis_tr/finish.tcl $(TOP_SESSION) $(TOP)/settings/Finish.tcl
 $(TOP_STAMPS)/stream.md5:       flow/gds.py $(TOP)/tile/pyxis_tile.lef $(TILE)/final.gds
 $(TOP_STAMPS)/views.md5:        $(TOP_TILE) flow/pyxis_tr/views.tcl $(TOP_SESSION) $(TOP_SDC) constraints/pyxis_tr/views.sdc \
@@ -133,6 +135,11 @@ $(TOP)/11_eco_clock.odb: $(TOP)/10_routed.odb $(TOP_STAMPS)/11_eco_clock.md5
 $(TOP)/11_eco.odb: $(TOP)/11_eco_clock.odb $(TOP_STAMPS)/11_eco.md5
 	$(call run_openroad,pyxis_tr,11_eco,flow/pyxis_tr/eco.tcl)
 	$(call no_unmatched,pyxis_tr,11_eco)
+
+# Threshold-voltage swaps, which keep every wire
+$(TOP)/11_eco_vt.odb: $(TOP)/10_routed.odb $(TOP_STAMPS)/11_eco_vt.md5
+	$(call run_openroad,pyxis_tr,11_eco_vt,flow/pyxis_tr/eco_vt.tcl)
+	$(call no_unmatched,pyxis_tr,11_eco_vt)
 
 # The ECO stages stand out of the chain for now: on top-r13's clean route,
 # the clock ECO's detailed route of 21 rerouted nets met 738,336 violations

@@ -273,6 +273,14 @@ set route_threads       14
 set eco_setup_margin 5
 set eco_hold_margin  5
 
+# Threshold-voltage swaps (eco_vt.tcl): a cell gets faster only with this
+# much hold slack on its pins, and slower only with this much setup slack;
+# each round reads up to eco_vt_paths path ends.
+set eco_hold_guard  15
+set eco_setup_guard 30
+set eco_vt_rounds   8
+set eco_vt_paths    2000
+
 # The ECO stages time the typical corner too, for the clock-pin slew, which
 # sign-off judges there (limit 60 ps). The target leaves 5 ps for the
 # rerouted leaves. A leaf above it is split in two, a single load's driver
