@@ -112,3 +112,24 @@ hold buffer::
 The stage took 1,002 s (top-r13: 692 s with one round). In top-r13 the
 same stage ended at -26.1 ps of setup (TNS -207.8 ps) and -6.1 ps of hold.
 Detailed routing started from this route.
+
+4. Detailed route
+=================
+
+make top ran the detailed route from this global route (14 threads): eight
+passes, 50 minutes in all (stage 3,027 s, peak 25.2 GB), against nine
+passes and 1 h 58 min for top-r13::
+
+   pass  0   13,161 violations   (M2: eolKeepOut 2,727, recheck 2,368)
+   pass  1    1,774
+   pass  2    1,130
+   pass  3       71
+   pass  4        2
+   pass  5        1
+   pass  6        1
+   pass  7        0
+   detailed_route: 0 violations
+
+Wire: 804,571 um (M2 172,675, M3 171,509, M4 257,555, M5 48,678, M6
+143,363, M7 10,790), 502,731 vias. The finish, stream and views followed
+from make (finish 35 s, stream 19 s, views 27 s and 44 to 47 s a corner).

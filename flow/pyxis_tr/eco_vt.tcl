@@ -108,6 +108,74 @@ proc swap {cell lib_cell which} {
 }
 
 # ============================================================================
+# Slew
+# ============================================================================
+
+# Pins over their slew limit, read from the violator report of every loaded
+# corner; each yields the cell that drives its net.
+proc slew_drivers {} {
+  set file [report_file eco_vt_slew.rpt]
+  report_check_types -max_slew -violators > $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set drivers {}
+  set pins 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    incr pins
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "eco_vt: slew report pin $name matches [llength $pin] pins"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
+    }
+  }
+  return [list $pins [dict values $drivers]]
+}
+
+# The high-fanout drivers of top-r14 (a BUFx10 on 115 shifter selects of
+# segment 0, 381 ps at FF against 320 ps) step to a faster cell, up to
+# SLVT, where hold allows; a swap that lowers hold below zero on its cell
+# is undone.
+set slew_swaps 0
+lassign [slew_drivers] slew_pins_before drivers
+for {set round 0} {$round < 2} {incr round} {
+  set swapped {}
+  foreach cell $drivers {
+    set target [vt_target $cell $faster]
+    if {$target eq "" || [cell_slack $cell min] < $eco_hold_guard} {
+      continue
+    }
+    lappend swapped [swap $cell $target min]
+  }
+  set undone 0
+  foreach pair $swapped {
+    lassign $pair cell old before
+    if {[cell_slack $cell min] < 0} {
+      replace_cell $cell $old
+      incr undone
+    }
+  }
+  incr slew_swaps [expr {[llength $swapped] - $undone}]
+  lassign [slew_drivers] slew_pins drivers
+  puts [format "eco_vt: slew round %d, %d drivers faster, %d undone, %d pin reports over the limit" \
+    $round [llength $swapped] $undone $slew_pins]
+  if {[llength $swapped] == $undone || $slew_pins == 0} {
+    break
+  }
+}
+set slew_pins_after $slew_pins
+
+# ============================================================================
 # Setup
 # ============================================================================
 
@@ -149,10 +217,9 @@ for {set round 0} {$round < $eco_vt_rounds} {incr round} {
 # ============================================================================
 
 # A path's first cell that has a slower variant and setup slack to spare is
-# slowed, one cell a path a round. Registers stay as they are: a slower
-# register launches later but also needs a longer hold at its own inputs,
-# and in a trial on the tree's estimate the worst hold went from -8.2 to
-# -9.7 ps when launching scan registers were slowed.
+# slowed, one cell a path a round. A slower register launches later but also
+# needs a longer hold at its own inputs, so registers come last; the checks
+# after each round undo what does not help.
 set hold_swaps 0
 set hold_undone 0
 for {set round 0} {$round < $eco_vt_rounds} {incr round} {
@@ -169,14 +236,25 @@ for {set round 0} {$round < $eco_vt_rounds} {incr round} {
   set swapped {}
   set done {}
   foreach cells $candidates {
+    # Gates and buffers first; the launching register only when none of
+    # them can be slowed (a scan path of top-r14, error_sum[0] through an
+    # RVT BUFx2 into tag_delay[2]/SI, kept -1.0 ps otherwise)
+    set gates {}
+    set registers {}
     foreach cell $cells {
+      if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [get_property $cell ref_name]]} {
+        lappend registers $cell
+      } else {
+        lappend gates $cell
+      }
+    }
+    foreach cell [concat $gates [lrange $registers 0 0]] {
       set name [get_full_name $cell]
       if {[dict exists $done $name]} {
         continue
       }
       set target [vt_target $cell $slower]
-      if {$target eq "" || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [get_property $cell ref_name]]
-          || [cell_slack $cell max] < $eco_setup_guard} {
+      if {$target eq "" || [cell_slack $cell max] < $eco_setup_guard} {
         continue
       }
       lappend swapped [swap $cell $target min]
@@ -231,6 +309,8 @@ set handle  [open $metrics w]
 puts $handle [format "setup_wns_before_ps   %.1f" $setup_before]
 puts $handle [format "hold_wns_before_ps    %.1f" $hold_before]
 puts $handle [format "clock_slew_tt_ps      %.1f  at %s" [lindex $clock_before 0] [get_full_name [lindex $clock_before 1]]]
+puts $handle [format "slew_pin_reports      %d before, %d after" $slew_pins_before $slew_pins_after]
+puts $handle [format "drivers_faster        %d" $slew_swaps]
 puts $handle [format "cells_faster          %d  (%d undone)" $setup_swaps $setup_undone]
 puts $handle [format "cells_slower          %d  (%d undone)" $hold_swaps $hold_undone]
 puts $handle [format "setup_wns_after_ps    %.1f" [worst_setup]]

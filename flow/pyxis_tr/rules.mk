@@ -141,11 +141,13 @@ $(TOP)/11_eco_vt.odb: $(TOP)/10_routed.odb $(TOP_STAMPS)/11_eco_vt.md5
 	$(call run_openroad,pyxis_tr,11_eco_vt,flow/pyxis_tr/eco_vt.tcl)
 	$(call no_unmatched,pyxis_tr,11_eco_vt)
 
-# The ECO stages stand out of the chain for now: on top-r13's clean route,
-# the clock ECO's detailed route of 21 rerouted nets met 738,336 violations
-# at 30% of its first pass and was stopped, so the finish reads the routed
-# checkpoint as it stands (make build/pyxis_tr/11_eco_clock.odb runs them).
-TOP_FINISH_INPUT := 10_routed
+# The finish reads the threshold-voltage ECO, which keeps every wire. The
+# clock and timing ECOs (11_eco_clock, 11_eco) stand out of the chain: on
+# top-r13's clean route the clock ECO's detailed route of 21 rerouted nets
+# met 738,336 violations at 30% of its first pass, and after the fix of
+# commit 62ca8b0 its reroute has not yet converged on the top (make
+# build/pyxis_tr/11_eco.odb runs them).
+TOP_FINISH_INPUT := 11_eco_vt
 
 $(TOP)/final.odb: $(TOP)/$(TOP_FINISH_INPUT).odb $(TOP_STAMPS)/final.md5
 	$(call run_openroad,pyxis_tr,final,flow/pyxis_tr/finish.tcl,FINISH_INPUT=$(TOP_FINISH_INPUT))
