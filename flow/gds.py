@@ -89,7 +89,11 @@ with open(def_file) as handle:
         elif line.startswith("END NETS"):
             in_nets = False
         elif in_nets:
-            for name in re.findall(r"\)\s+(VIA\d\d)\b", line):
+            # A via follows a point or, in a stack, another via: a session
+            # that extracts the layout rewrites each wire with its stacked
+            # vias in a row ("( x y ) VIA12 VIA23"), which the count must
+            # take in full (the threshold-voltage ECO of top-r14).
+            for name in re.findall(r"(?<!\S)(VIA\d\d)(?!\S)", line):
                 placed_vias[name] = placed_vias.get(name, 0) + 1
 
 streamed_vias = {}
