@@ -133,3 +133,42 @@ passes and 1 h 58 min for top-r13::
 Wire: 804,571 um (M2 172,675, M3 171,509, M4 257,555, M5 48,678, M6
 143,363, M7 10,790), 502,731 vias. The finish, stream and views followed
 from make (finish 35 s, stream 19 s, views 27 s and 44 to 47 s a corner).
+
+5. Threshold-voltage ECO
+========================
+
+The LVT, RVT and SLVT cells of the kit have the same size, pins and
+blockages (their LEF differs only in the implant layers LVTN/LVTP,
+SLVTN/SLVTP), so a swap between them keeps every wire. The new stage
+11_eco_vt (flow/pyxis_tr/eco_vt.tcl) extracts the routed top, reads the
+SPEF at SS, TT and FF, and swaps cells on the extracted timing; the finish
+reads its checkpoint (rules.mk, TOP_FINISH_INPUT). A trial on the
+tile showed the SPEF annotation unchanged by replace_cell (484 unannotated
+drivers before and after three swaps).
+
+=====================================  ==========  ===========
+Extracted, worst of SS, TT and FF      before      after
+=====================================  ==========  ===========
+Setup WNS (ps)                         -4.9        +10.1
+Hold WNS (ps)                          -3.4        +3.3
+Slew-limit pin reports                 90          56
+Drivers made faster for slew           -           42
+Cells made faster for setup            -           56
+Cells made slower for hold             -           13
+Clock-pin slew at TT (ps)              43.8        43.8
+=====================================  ==========  ===========
+
+The last hold miss before the ECO was a scan path from
+g_segment[1].u_segment.error_sum[0] through an RVT BUFx2 into
+u_timing_loop.tag_delay[2]/SI (-1.0 ps at FF); with no gate left to slow,
+the launching register was made RVT. Trials of the stage on the tree's
+placement estimate were misleading: there a swap drops the estimated
+parasitics of the cell's nets, which made hold look worse after every
+swap (from -8.2 to -12.8 ps); the stage therefore undoes any hold round
+that lowers the worst hold, and runs on extracted parasitics only.
+
+The stream of the ECO'd layout first stopped in the via count of
+flow/gds.py: the extraction session rewrites each wire with its stacked
+vias in a row (``( x y ) VIA12 VIA23``), and the count from the DEF took
+only vias after a point (VIA12: 127,962 in the stream against 94,695
+counted). The count now takes every via token; check-gds-bad still fails.
