@@ -15,6 +15,7 @@
 source flow/pyxis_tr/eco_session.tcl
 
 eco_open $build/10_routed.odb
+set masters [eco_masters]
 extract_routed eco_vt_before
 
 proc worst_setup {} { return [sta::time_sta_ui [sta::worst_slack_cmd max]] }
@@ -320,4 +321,21 @@ puts $handle [format "hold_tns_after_ps     %.1f" [sta::time_sta_ui [sta::total_
 close $handle
 puts [exec cat $metrics]
 
-save_stage $build/11_eco_vt.odb
+# Extraction rewrites every wire of the session's layout with its stacked
+# vias in a row, and the stream of such a layout lost 1,200 M2 wires and
+# vias (sign-off lvs, gds/wires, on the first ECO of top-r14). This session
+# therefore saves no layout: it lists its swaps, and eco_vt_apply.tcl makes
+# them on the routed checkpoint as it was.
+set swaps [report_file eco_vt_swaps.txt]
+set handle [open $swaps w]
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters $name] ne $master} {
+    puts $handle [list $name [dict get $masters $name] $master]
+    incr count
+  }
+}
+close $handle
+puts "eco_vt: $count swaps listed in $swaps"

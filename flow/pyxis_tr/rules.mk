@@ -74,7 +74,7 @@ $(TOP_STAMPS)/11_eco_clock.md5: $(TOP_TILE) flow/pyxis_tr/eco_clock.tcl flow/pyx
 $(TOP_STAMPS)/11_eco.md5:       $(TOP_TILE) flow/pyxis_tr/eco.tcl flow/pyxis_tr/eco_session.tcl flow/pyxis_tr/clock_split.tcl \
                                 $(TOP_SESSION) $(TOP_SDC) \
                                 $(TOP)/settings/ECO.tcl
-$(TOP_STAMPS)/11_eco_vt.md5:    $(TOP_TILE) flow/pyxis_tr/eco_vt.tcl flow/pyxis_tr/eco_session.tcl flow/pyxis_tr/clock_split.tcl \
+$(TOP_STAMPS)/11_eco_vt.md5:    $(TOP_TILE) flow/pyxis_tr/eco_vt.tcl flow/pyxis_tr/eco_vt_apply.tcl flow/pyxis_tr/eco_session.tcl flow/pyxis_tr/clock_split.tcl \
                                 $(TOP_SESSION) $(TOP_SDC) $(TOP)/settings/ECO.tcl
 $(TOP_STAMPS)/final.md5:        flow/pyxis_tr/finish.tcl $(TOP_SESSION) $(TOP)/settings/Finish.tcl
 $(TOP_STAMPS)/stream.md5:       flow/gds.py $(TOP)/tile/pyxis_tile.lef $(TILE)/final.gds
@@ -140,6 +140,7 @@ $(TOP)/11_eco.odb: $(TOP)/11_eco_clock.odb $(TOP_STAMPS)/11_eco.md5
 $(TOP)/11_eco_vt.odb: $(TOP)/10_routed.odb $(TOP_STAMPS)/11_eco_vt.md5
 	$(call run_openroad,pyxis_tr,11_eco_vt,flow/pyxis_tr/eco_vt.tcl)
 	$(call no_unmatched,pyxis_tr,11_eco_vt)
+	$(call run_openroad,pyxis_tr,11_eco_vt_apply,flow/pyxis_tr/eco_vt_apply.tcl)
 
 # The finish reads the threshold-voltage ECO, which keeps every wire. The
 # clock and timing ECOs (11_eco_clock, 11_eco) stand out of the chain: on
