@@ -121,7 +121,10 @@ following table.
        offsets pass at every corner; flat timing on sign-off's extracted
        netlists gives +12.4 ps of hold out of the tiles and +15.6 ps into
        them at FF. Hold misses of -8.0 ps remain on three phase-cache scan
-       paths inside the top, outside this finding.
+       paths inside the top, outside this finding. Run top-r14: 20.7, 16.7
+       and 14.5 ps after the tree; sign-off run top-r14-so2 on the routed
+       top reads 24.1, 19.7 and 16.8 ps and hold +5.4 ps at FF, and flat
+       timing gives +6.8 ps of hold out of the tiles at FF.
    * - R9
      - A slot change back to the same source raised no ``east_slot_start``.
      - minor

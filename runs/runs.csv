@@ -40,3 +40,6 @@ tile-r4,a7e7979,pyxis_tile,final (rebuilt on a new machine; signoff run tile-r4-
 top-r14-place,52e6c3f,pyxis_tr,placed (edge-rail straps; port buffers),-30.8,-81.3,15.0,-,-,5897.8,41686,0.0,-
 top-r14-cts,52e6c3f,pyxis_tr,cts with leaf split (62 leaves; clock-pin slew 37.8 ps at TT on the estimate),-7.0,-20.3,4.7,-,-,-,-,-,-
 top-r14-groute,52e6c3f,pyxis_tr,global route 0 overflow; two repair rounds (margins 25 and 15 ps),-7.2,-7.2,0.5,0,-,-,-,-,-
+top-r14-route,0c11692,pyxis_tr,detailed route 0 violations after 8 passes (3027 s; 14 threads),-,-,-,0,0,-,-,-,-
+top-r14-eco,0c11692,pyxis_tr,threshold-voltage ECO on the extracted route (101 swaps),10.1,0.0,3.3,0,0,-,-,-,-
+top-r14-so2,58450c4,pyxis_tr,signed-off figures of the routed top with its ECO (signoff run top-r14-so2; SIGNOFF OPEN on electrical),10.1,0.0,5.4,0,0,6553.6,46407,0.7,-

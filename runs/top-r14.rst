@@ -172,3 +172,69 @@ flow/gds.py: the extraction session rewrites each wire with its stacked
 vias in a row (``( x y ) VIA12 VIA23``), and the count from the DEF took
 only vias after a point (VIA12: 127,962 in the stream against 94,695
 counted). The count now takes every via token; check-gds-bad still fails.
+
+6. Sign-off
+===========
+
+A first full run on the stream of the first ECO (run top-r14-so1) passed
+slack, clocks, ir, equiv and rtl, but failed lvs and drc: 1,200 M2 wires
+and vias of the database were missing from the GDS (gds/wires), and the
+deck then read M2 and M3 corner spacing and V1 enclosure markers that
+stock blocks do not have. The ECO's session had extracted the layout and
+saved it, and extraction rewrites every wire; the stream of that layout
+dropped short wire ends ("Joining path ... short-edged begin or end
+segments" from the DEF reader). The run was stopped after drc; the ECO now
+lists its swaps and makes them on the routed checkpoint (eco_vt_apply.tcl),
+whose stream reads no such warning.
+
+signoff run signoff/pyxis_tr.toml -j 8 --record on that layout (run
+top-r14-so2, 47 minutes): **SIGNOFF OPEN**, 28 checks passed, electrical
+open on its pending row, record wrote 19 figures to runs/signoff.csv.
+Excerpt: runs/top-r14-signoff.txt.
+
+=================================  ======================  =================
+Figure                             top-r13-so1             top-r14-so2
+=================================  ======================  =================
+Setup slack at SS (ps)             -37.1 (40 endpoints)    +10.1
+Hold slack at FF (ps)              -8.0 (3 endpoints)      +5.4
+Clock-pin slew at TT (ps)          86.0 (47 pins over)     43.8
+Port-register skew SS/TT/FF (ps)   pass                    24.1 / 19.7 / 16.8
+Static drop VDD / VSS (%)          pass / 3.58             1.19 / 1.16
+Pins over 320 ps slew SS/TT/FF     65 / 20 / 38            37 / 33 / 52
+Tile outputs over 5 fF             11                      1
+Ports with no buffer               12                      0
+equiv, rtl                         16 tile scan_in pins    pass
+Power at TT, workload (mW)         133.6                   135.1
+Cell area (um2)                    6,338.6                 6,553.6
+Wire (um)                          795,880                 804,570
+=================================  ======================  =================
+
+equiv and rtl pass with the tile scan_in pins held at 0 under [[inserted]]
+(hold takes INSTANCE/PIN; the tool: row of top-r13 had tried ports).
+The VSS drop is now at a tile (g_tile[14], 8.13 mV) and no longer at the
+spine's edge rail.
+
+Still open (electrical): the slew misses sit on one net, the 115 shifter
+selects of segment 0 driven by one BUFx10 (net20564, 348 ps at SS, 375 ps
+at FF; the ECO made the driver faster, which took the count from 90 pin
+reports to 56), and one tile output carries 5.53 fF (g_tile[0]
+res_samples[30]). Both need a buffer and a reroute, which the ECO of this
+run does not do.
+
+7. Own checks on the finished top
+=================================
+
+- make top-check-final: every floorplan and scan item passes (channels
+  8.208 um, 20 chains, longest 1,150, 7,106 of 7,106 scan flops and tiles
+  on a chain); the damaged copy fails as expected.
+- make scan-flush-top on the final netlists: 20 chains, longest 1,150
+  flops, 2,372 shift cycles, all pass.
+- make slvt-share: 0.7% SLVT (1,483 of 218,313 cells, top and 16 tiles),
+  limit 28%.
+- make flat-timing on sign-off's netlists and SPEF of top-r14-so2 and
+  tile-r4: FAIL on setup at SS, -11.9 ps (TNS -47.7 ps, 9 endpoints, from
+  g_segment[3].u_segment.phase_copy[9] into g_tile[14]), against +10.1 ps
+  with the tile's Liberty; hold passes in func and shift at SS and FF
+  (worst +5.4 ps at FF), and every other session passes. The 22 ps between
+  the tile's Liberty and its netlist on these paths was 21.5 ps in top-r13
+  too; its cause has not been read.

@@ -14,23 +14,20 @@ phase cache at the slot strobe. It is built as 16 copies of one hardened tile
 `pyxis_tile` around a spine, timing loop, phase cache and AHB-Lite registers in
 the top `pyxis_tr`.
 
-![Routed top, run top-r13](runs/pyxis_tr_final.png)
+![Routed top, run top-r14](runs/pyxis_tr_final.png)
 
-The design is **not signed off**. The tile `pyxis_tile` gives SIGNOFF PASS on
-its routed layout (run tile-r3, judged again in full at commit f0dabfd with
-27 checks passed). The top `pyxis_tr` is routed with no router violation,
-streamed and judged in full (sign-off runs top-r13-so1 and, with
---record, top-r13-so2 on run top-r13; excerpt in runs/top-r13-signoff.txt):
-23 checks pass, among them routing (no open or short), DRC on the drawn
-windows, LVS, grid, power and gatesim on the final netlist. Setup (-37.1 ps
-at SS), hold (-8.0 ps at FF), clock-pin slew (86.0 ps at TT), the
-electrical limits, the VSS drop (3.58%) and the tile scan pins in the
-equivalence checks stand open in signoff/pending; the verdict was FAIL only
-on the record row, which had nothing left to fail and is now removed.
-The ECO stages that would
-repair slack, slew and the clock leaves are written but stand out of the
-chain, since their incremental detailed route has not yet finished on the
-top (runs/top-r13.rst, section 5).
+The design is **not signed off**. The tile `pyxis_tile` gives SIGNOFF PASS
+on its routed layout (run tile-r4, rebuilt from the committed flow on a new
+build machine; sign-off run tile-r4-so1, 26 checks passed). The top
+`pyxis_tr` gives **SIGNOFF OPEN** (sign-off run top-r14-so2 on run top-r14,
+excerpt in runs/top-r14-signoff.txt): 28 checks pass, among them slack
+(setup +10.1 ps at SS, hold +5.4 ps at FF), clocks (clock-pin slew 43.8 ps
+at TT), ir (VDD 1.19%, VSS 1.16%), equiv, rtl, lvs, drc on the drawn
+windows, routing and gatesim on the final netlist. Only electrical stays
+open in signoff/pending: 37 pins over the 320 ps slew limit at SS (52 at
+FF), all on one 115-load net, and one tile output at 5.53 fF against 5 fF.
+The project's flat timing across the hierarchy still misses setup by
+-11.9 ps at SS into g_tile[14] (runs/top-r14.rst, section 7).
 
 The RTL is frozen at commit f0dabfd. Its last change, the carry-save error
 sums, came from run top-r8. The routed tile is shown in
@@ -49,33 +46,35 @@ named layout.
 | West-to-east latency | at most 15 cycles, constant | 6, spread 0 in every run | bench, all 12 runs, 1332e36 |
 | Recall-to-apply | at most 7 cycles | 6 | bench, 1332e36 |
 | Bit-exact against the model | every output bit | 0 mismatches | bench `test=trace`, 1332e36 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | tile-r3 layout, 3b016f1 |
-| Tile setup at SS, signed off | slack at least 0 | +40.4 ps | tile-r3, 3b016f1 |
-| Tile hold at FF, signed off | slack at least 0 | +7.8 ps | tile-r3, 3b016f1 |
-| Tile port-register skew | 30 ps | 21.4 ps | tile-r3, 3b016f1 |
-| Tile clock-pin slew at TT | 60 ps | 18.3 ps | tile-r3, 3b016f1 |
-| Tile IR drop | 1.5% (tile share of 3%) | 0.22% | tile-r3, 3b016f1 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | tile-r4-so1 on tile-r4, a7e7979 |
+| Tile setup at SS, signed off | slack at least 0 | +4.2 ps (tile-r3: +40.4 ps from the same inputs on an earlier machine) | tile-r4-so1 |
+| Tile hold at FF, signed off | slack at least 0 | +6.5 ps | tile-r4-so1 |
+| Tile port-register skew | 30 ps | 16.2 ps at SS | tile-r4-so1 |
+| Tile clock-pin slew at TT | 60 ps | 18.2 ps | tile-r4-so1 |
+| Tile IR drop | 1.5% (tile share of 3%) | VDD 0.20%, VSS 0.27% | tile-r4-so1 |
 | Tile utilization | 58% | 58.9% (final, fill apart) | tile-r3, 3b016f1 |
-| Tile DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | tile-r3, 3b016f1 |
-| Top setup at SS | slack at least 0 | -37.1 ps signed off, 40 of 15,951 endpoints (no ECO) | top-r13-so1 on top-r13 |
-| Top hold at FF | slack at least 0 | -8.0 ps signed off, 3 endpoints (no ECO) | top-r13-so1 on top-r13 |
-| Top port-register skew | 30 ps | passes in sign-off; 21.5, 17.3 and 15.1 ps at SS, TT and FF after the tree | top-r13-so1; top-r13 |
-| Top clock-pin slew at TT | 60 ps | 86.0 ps at u_control.u_phase_cache.freq[122], 47 of 7,096 pins (miss) | top-r13-so1 on top-r13 |
-| Top IR drop | 1.5% (top share of 3%) | VSS 3.58% at (222.7, 142.0) um (miss); VDD passes | top-r13-so1 on top-r13 |
-| Top routing, DRC, LVS | no open, short or class beyond a stock block's | pass (DRC on 176 of 880 windows) | top-r13-so1 on top-r13 |
-| Top global route | no overflow | 0 on every layer (45 congested cells in top-r10, 741 in top-r7a) | top-r13, c12bba3 |
-| Top detailed route | no violation | 0 after 9 passes, 1 h 58 min on 14 threads | top-r13, 4830306 |
-| Flat timing across the hierarchy | slack at least 0 | -58.6 ps setup at SS into g_tile[14], -8.0 ps hold at FF (miss) | `make flat-timing` on top-r13-so1 and tile-r3 |
-| SLVT share | at most 28% of cells | 0.4% (800 of 215,867 logic cells, top and 16 tiles) | `make slvt-share` on top-r13 and tile-r3 |
-| Channels between tiles | at most 10 um | 8.208 um | top-r13 |
+| Tile DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | tile-r4-so1 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, electrical open | top-r14-so2 on top-r14, 58450c4 |
+| Top setup at SS | slack at least 0 | +10.1 ps signed off (-4.9 ps before the threshold-voltage ECO) | top-r14-so2 |
+| Top hold at FF | slack at least 0 | +5.4 ps signed off | top-r14-so2 |
+| Top port-register skew | 30 ps | 24.1, 19.7 and 16.8 ps at SS, TT and FF (limit 47.05 ps in sign-off) | top-r14-so2 |
+| Top clock-pin slew at TT | 60 ps | 43.8 ps, 0 of 7,096 pins over | top-r14-so2 |
+| Top IR drop | 1.5% (top share of 3%) | VDD 1.19%, VSS 1.16% (top-r13: VSS 3.58%) | top-r14-so2 |
+| Top electrical limits | slew 320 ps, tile outputs 5 fF, a buffer at every port | 37 pins over at SS, 52 at FF (one net); 1 tile output at 5.53 fF; every port buffered (miss) | top-r14-so2 |
+| Top routing, DRC, LVS | no open, short or class beyond a stock block's | pass (DRC on 176 of 880 windows) | top-r14-so2 |
+| Top global route | no overflow | 0 on every layer | top-r14, 52e6c3f |
+| Top detailed route | no violation | 0 after 8 passes, 50 min on 14 threads | top-r14, 52e6c3f |
+| Flat timing across the hierarchy | slack at least 0 | -11.9 ps setup at SS into g_tile[14], 9 endpoints (miss); hold +5.4 ps at FF | `make flat-timing` on top-r14-so2 and tile-r4-so1 |
+| SLVT share | at most 28% of cells | 0.7% (1,483 of 218,313 cells, top and 16 tiles) | `make slvt-share` on top-r14 and tile-r4 |
+| Channels between tiles | at most 10 um | 8.208 um | top-r14 |
 | Tile cells | 24,000 planned (cap 48,000) | 10,738 placed | tile-r3 |
-| Top cells, own logic | 20,000 planned (cap 40,000) | 44,057 in the final layout, fill and taps apart (33,585 synthesized; sign-off size passes) | top-r13 |
-| Whole design | about 404,000 cells | 215,867 logic cells, top and 16 tiles | `make slvt-share` on top-r13 and tile-r3 |
-| Die outline | reported for the limits | 394.416 x 213.84 um, 84,342 um2 (specification 9.1) | top-r13 floorplan log |
+| Top cells, own logic | 20,000 planned (cap 40,000) | 31,220 buffers and ties aside (sign-off size); 46,407 in the final layout, fill and taps apart | top-r14-so2; top-r14 |
+| Whole design | about 404,000 cells | 218,313 logic cells, top and 16 tiles | `make slvt-share` on top-r14 and tile-r4 |
+| Die outline | reported for the limits | 394.416 x 213.84 um, 84,342 um2 (specification 9.1) | top-r14 floorplan log |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.6% and 99.5% | `signoff --only coverage`, 9b1e2ed |
 | Mutants | 26 of 30, 14 of 20 in control | tile 30 and 18, top 30 and 18 | `signoff --only mutants`, tile 9b1e2ed, top f0dabfd |
-| Scan flush | every chain | tile 1 chain of 560 flops; top 20 chains on the final netlist, longest 1,150 | `make scan-flush-top` on top-r13 views |
-| Top scan chains | near 1,000 flops, at most 1,200 | 20 chains, longest 1,150, 0 broken, 0 mixing clocks | `make top-check-final` on top-r13 |
+| Scan flush | every chain | tile 1 chain of 560 flops; top 20 chains on the final netlist, longest 1,150 | `make scan-flush-top` on top-r14 views |
+| Top scan chains | near 1,000 flops, at most 1,200 | 20 chains, longest 1,150, 0 broken, 0 mixing clocks | `make top-check-final` on top-r14 |
 | Four-state reset | no control output unknown | pass | `make four-state`, efd6bf2 |
 
 The tile is far below its planned size because its coefficient ROM stores Booth
@@ -86,34 +85,35 @@ added to reach the planned size.
 
 Each miss stands in signoff/pending with its figure. The main ones are these:
 
-- Top slack misses by -37.1 ps of setup at SS and -8.0 ps of hold at FF
-  (sign-off run top-r13-so1); flat timing reads -58.6 ps into g_tile[14]
-  and the same hold miss. The clock-pin slew reaches 86.0 ps at TT on seven
-  phase-cache entry leaves of 16 to 18 registers each (limit 60 ps; 61.8 ps
-  on the tree's estimate), and 65 pins exceed the 320 ps slew limit at SS,
-  11 tile outputs their 5 fF, and 12 ports have no buffer.
-- The ECO stages (flow/pyxis_tr/eco_clock.tcl, eco.tcl) stand out of the
-  chain: the clock ECO splits each such leaf in two (49.9 ps on the tree's
-  estimate) and the timing ECO runs electrical, setup and hold repair, but
-  their incremental detailed route has not finished on the top. The first
-  attempt rerouted every net (the global router's own session writes guides
-  for all nets; they are now cleared for nets that keep their wires), the
-  second was killed for memory beside a sign-off run, and on the routed
-  tile the same reroute kept 59 M1 and M2 spacing violations over four
-  passes (runs/top-r13.rst, section 5).
-- The static VSS drop of the top is 3.58% at (222.7, 142.0) um against its
-  1.5% share; VDD passes. The cause is not yet read.
-- equiv and rtl fail on the 16 tile `scan_in` pins, which the stitched
-  chains drive and the RTL ties low: `[[inserted]]` takes top ports only, so
-  they cannot be listed (a `tool:` row in signoff/pending). The scan flush
-  on the final netlist shifts through all 20 chains and the tiles, and the
-  other 1,744 tile inputs match. rtl also leaves one register undecided
-  (u_control.u_recall_sequencer.product[21]).
-- The timing figures that the top's view sessions write
-  (final_timing_*.txt) are not used: those sessions read the functional SDC
-  on top of views.sdc, and they disagree with sign-off.
-- Detailed routing of the top takes about two hours on 14 threads and 25 GB
-  (run top-r13), so it cannot run beside a sign-off run or a second route.
+- electrical (sign-off run top-r14-so2): 37 pins exceed the 320 ps slew
+  limit at SS, 33 at TT and 52 at FF, all loads of one net (net20564, the
+  115 shifter selects of segment 0, driven by one BUFx10; worst 348 ps at
+  SS, 375 ps at FF), and g_tile[0] res_samples[30] carries 5.53 fF against
+  its 5 fF. Both want a buffer and a reroute. The threshold-voltage ECO
+  (flow/pyxis_tr/eco_vt.tcl) cannot add one: it only swaps cells between
+  LVT, RVT and SLVT, which share size and pins, so that no wire moves.
+- Flat timing (`make flat-timing`, the top and its 16 tile netlists with
+  their SPEF) misses setup by -11.9 ps at SS on 9 paths from
+  g_segment[3].u_segment.phase_copy[9] into g_tile[14], where sign-off,
+  which times the tile by its Liberty view, reads +10.1 ps. The same 22 ps
+  gap stood in top-r13; its cause in the tile's timing model is not read.
+- The clock and timing ECOs that move cells (flow/pyxis_tr/eco_clock.tcl,
+  eco.tcl) stand out of the chain: their incremental detailed route has not
+  run to the end on the top (runs/top-r13.rst, section 5). The leaf split
+  that the clock ECO was written for now runs after the tree
+  (flow/pyxis_tr/clock_split.tcl), before any route.
+- The tile rebuilt on this machine from the inputs of tile-r3 signs off
+  with +4.2 ps of setup against +40.4 ps before (runs/tile-r4.rst); which
+  step moved it was not read.
+- The threshold-voltage ECO chooses its swaps in a session that extracts the
+  layout, and extraction rewrites the session's wires; a layout saved from
+  it lost 1,200 M2 wires and vias in the stream (run top-r14-so1). The ECO
+  therefore only lists its swaps, and a second session makes them on the
+  routed checkpoint. Trials of the ECO on placement estimates are not to be
+  trusted: a swap drops the estimated parasitics of the cell's nets.
+- Detailed routing of the top takes 50 minutes to 2 hours on 14 threads and
+  25 GB (runs top-r14, top-r13), so it cannot run beside a sign-off run or
+  a second route.
 - Until run top-r9, flat synthesis merged the four segment copies of the
   phase, valid and preamble registers into segment 0's, so one register
   drove the window shifters of the whole die. Synthesis now keeps them.
