@@ -92,6 +92,9 @@ Each miss stands in signoff/pending with its figure. The main ones are these:
   its 5 fF. Both want a buffer and a reroute. The threshold-voltage ECO
   (flow/pyxis_tr/eco_vt.tcl) cannot add one: it only swaps cells between
   LVT, RVT and SLVT, which share size and pins, so that no wire moves.
+  Repair on the route estimate, with a 20% slew margin, left that net
+  alone, and neither Liberty nor the SDC limits fanout; a fanout limit for
+  repair ahead of the tree is the next change, and needs a new route.
 - Flat timing (`make flat-timing`, the top and its 16 tile netlists with
   their SPEF) misses setup by -11.9 ps at SS on 9 paths from
   g_segment[3].u_segment.phase_copy[9] into g_tile[14], where sign-off,
