@@ -378,6 +378,7 @@ report_clock_skew -hold
 # leave its 7,100 loads on one net, which shift mode times. It is released
 # for the electrical repair alone.
 estimate_parasitics -placement
+set_max_fanout $repair_max_fanout [current_design]
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design -max_utilization $max_repair_utilization
 set_case_analysis 0 [get_ports $scan_enable_port]

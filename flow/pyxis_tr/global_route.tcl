@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 open_top $build/8_cts.odb $repair_corners $cts_vts
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
+set_max_fanout $repair_max_fanout [current_design]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
@@ -68,18 +69,17 @@ report_worst_slack -min
 # therefore aims past the limits by margins, and runs a second round on the
 # second route. The electrical repair releases the scan_en case, like the
 # tree's, so that shift-only nets are repaired too.
-proc route_repair {setup_margin} {
-  global max_repair_utilization route_hold_margin route_slew_margin route_cap_margin
-  global scan_enable_port legal_displacement congestion_iterations
+proc route_electrical {} {
+  global max_repair_utilization route_slew_margin route_cap_margin scan_enable_port
   estimate_parasitics -global_routing
   unset_case_analysis [get_ports $scan_enable_port]
   repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin \
     -max_utilization $max_repair_utilization
   set_case_analysis 0 [get_ports $scan_enable_port]
-  estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization
-  estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin $route_hold_margin -max_utilization $max_repair_utilization
+}
+
+proc route_legalize {} {
+  global legal_displacement congestion_iterations
   join_port_groups
   detailed_placement -max_displacement $legal_displacement
   global_route \
@@ -87,6 +87,16 @@ proc route_repair {setup_margin} {
     -congestion_report_file [report_file congestion_repair.rpt] \
     -allow_congestion
   estimate_parasitics -global_routing
+}
+
+proc route_repair {setup_margin} {
+  global max_repair_utilization route_hold_margin
+  route_electrical
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin $route_hold_margin -max_utilization $max_repair_utilization
+  route_legalize
   puts [format "global_route: after repair at %.0f ps margin, setup %.1f ps, hold %.1f ps" \
     $setup_margin [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
@@ -94,6 +104,16 @@ proc route_repair {setup_margin} {
 foreach margin $route_setup_margins {
   route_repair $margin
 }
+
+# Legalization and the new route after the last round lengthen some nets
+# again: a new route of the top-r14 checkpoint put two pins at 343 and
+# 396 ps, over the
+# 320 ps limit. A last electrical repair runs on the final route.
+route_electrical
+route_legalize
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts [format "global_route: after the last electrical repair, setup %.1f ps, hold %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 check_placement -verbose
 

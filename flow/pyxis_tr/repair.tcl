@@ -6,6 +6,7 @@ source flow/pyxis_tr/session.tcl
 
 open_top $build/5_global.odb $repair_corners $repair_vts
 read_sdc $func_sdc
+set_max_fanout $repair_max_fanout [current_design]
 top_parasitics
 
 # ============================================================================

@@ -175,6 +175,12 @@ set setup_margin           0
 set hold_margin            0
 set max_repair_utilization 70
 
+# Fanout at which electrical repair splits a net. Neither the kit's Liberty
+# nor the constraints limit fanout, and one BUFx10 on 114 shifter selects of
+# segment 0 read 160 ps of slew on the placement estimate, 248 ps on the
+# route estimate and 348 ps extracted, against 320 ps (run top-r14).
+set repair_max_fanout      32
+
 # ============================================================================
 # Clock tree
 # ============================================================================
@@ -251,10 +257,12 @@ set route_hold_margin     10
 # Setup margin of each repair round on the route estimate, and the share by
 # which electrical repair aims below the slew and capacitance limits. Top-r13
 # lost 26 ps to legalization and the second route, and 11 ps more to
-# extraction, after a repair to 0 ps.
+# extraction, after a repair to 0 ps. Extraction of top-r14 read 40% more
+# slew than the route estimate on its widest net (248 to 348 ps) and 12%
+# more capacitance on a tile output (4.96 to 5.53 fF, limit 5 fF).
 set route_setup_margins   {25 15}
-set route_slew_margin     20
-set route_cap_margin      20
+set route_slew_margin     30
+set route_cap_margin      25
 
 # ============================================================================
 # Detailed route
