@@ -69,11 +69,11 @@ report_worst_slack -min
 # therefore aims past the limits by margins, and runs a second round on the
 # second route. The electrical repair releases the scan_en case, like the
 # tree's, so that shift-only nets are repaired too.
-proc route_electrical {} {
-  global max_repair_utilization route_slew_margin route_cap_margin scan_enable_port
+proc route_electrical {slew_margin cap_margin} {
+  global max_repair_utilization scan_enable_port
   estimate_parasitics -global_routing
   unset_case_analysis [get_ports $scan_enable_port]
-  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin \
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin \
     -max_utilization $max_repair_utilization
   set_case_analysis 0 [get_ports $scan_enable_port]
 }
@@ -90,8 +90,8 @@ proc route_legalize {} {
 }
 
 proc route_repair {setup_margin} {
-  global max_repair_utilization route_hold_margin
-  route_electrical
+  global max_repair_utilization route_hold_margin route_slew_margin route_cap_margin
+  route_electrical $route_slew_margin $route_cap_margin
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization
   estimate_parasitics -global_routing
@@ -107,9 +107,11 @@ foreach margin $route_setup_margins {
 
 # Legalization and the new route after the last round lengthen some nets
 # again: a new route of the top-r14 checkpoint put two pins at 343 and
-# 396 ps, over the
-# 320 ps limit. A last electrical repair runs on the final route.
-route_electrical
+# 396 ps, over the 320 ps limit. A last electrical repair on the final route
+# mends the pins over the limits. With the margins it put 94 buffers on 182
+# nets and, with no timing repair after it, chained seven of them on the
+# select net of segment 3's phase copy (setup +0.9 to -44.4 ps, run top-r15).
+route_electrical 0 0
 route_legalize
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 puts [format "global_route: after the last electrical repair, setup %.1f ps, hold %.1f ps" \
