@@ -379,6 +379,7 @@ report_clock_skew -hold
 # for the electrical repair alone.
 estimate_parasitics -placement
 set_max_fanout $repair_max_fanout [current_design]
+hold_cells 0
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design -max_utilization $max_repair_utilization
 set_case_analysis 0 [get_ports $scan_enable_port]
@@ -387,6 +388,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $max_repair_utilization
 
 estimate_parasitics -placement
+hold_cells 1
 repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $max_repair_utilization
 
 join_port_groups

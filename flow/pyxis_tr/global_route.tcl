@@ -72,6 +72,7 @@ report_worst_slack -min
 proc route_electrical {slew_margin cap_margin} {
   global max_repair_utilization scan_enable_port
   estimate_parasitics -global_routing
+  hold_cells 0
   unset_case_analysis [get_ports $scan_enable_port]
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin \
     -max_utilization $max_repair_utilization
@@ -95,6 +96,7 @@ proc route_repair {setup_margin} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization
   estimate_parasitics -global_routing
+  hold_cells 1
   repair_timing -hold -hold_margin $route_hold_margin -max_utilization $max_repair_utilization
   route_legalize
   puts [format "global_route: after repair at %.0f ps margin, setup %.1f ps, hold %.1f ps" \

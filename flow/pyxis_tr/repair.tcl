@@ -13,6 +13,7 @@ top_parasitics
 # Electrical repair
 # ============================================================================
 
+hold_cells 0
 repair_design -max_utilization $max_repair_utilization
 
 # ============================================================================
@@ -29,6 +30,7 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_ut
 # Clocks are still ideal, so only paths from input ports with a zero minimum
 # delay miss here, and their buffers stay valid after the tree.
 top_parasitics
+hold_cells 1
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization
 
 # ============================================================================

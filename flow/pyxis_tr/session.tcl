@@ -17,6 +17,18 @@ proc open_top {odb corners vts} {
   }
 }
 
+# Electrical and setup repair took the hold cells HB1xp67 and HB2xp67 as
+# wire repeaters on 1,165 nets, 65 to 108 ps each (run top-r16, stopped).
+# They serve hold repair alone.
+proc hold_cells {usable} {
+  set cells [get_lib_cells */HB*]
+  if {$usable} {
+    unset_dont_use $cells
+  } else {
+    set_dont_use $cells
+  }
+}
+
 proc top_parasitics {} {
   global min_routing_layer max_routing_layer
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
