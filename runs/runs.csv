@@ -43,3 +43,9 @@ top-r14-groute,52e6c3f,pyxis_tr,global route 0 overflow; two repair rounds (marg
 top-r14-route,0c11692,pyxis_tr,detailed route 0 violations after 8 passes (3027 s; 14 threads),-,-,-,0,0,-,-,-,-
 top-r14-eco,0c11692,pyxis_tr,threshold-voltage ECO on the extracted route (101 swaps),10.1,0.0,3.3,0,0,-,-,-,-
 top-r14-so2,58450c4,pyxis_tr,signed-off figures of the routed top with its ECO (signoff run top-r14-so2; SIGNOFF OPEN on electrical),10.1,0.0,5.4,0,0,6553.6,46407,0.7,-
+top-r15-place,4be89d9,pyxis_tr,placed (fanout limit 32; 226 fanout violations repaired),-19.4,-150.8,15.0,-,-,5937.3,42129,0.0,-
+top-r15-cts,4be89d9,pyxis_tr,cts with leaf split (62 leaves),-6.9,-11.2,7.8,-,-,-,-,-,-
+top-r15-groute,4be89d9,pyxis_tr,global route 0 overflow; two rounds then a last electrical repair at 30%/25% margins (stopped in detailed route),-44.4,-,-2.0,0,-,-,-,-,-
+top-r16-place,eff5679,pyxis_tr,placed on tile views with on-chip variation (45 ps input limit),-72.9,-5197.9,15.0,-,-,5973.7,42941,0.0,-
+top-r16-cts,eff5679,pyxis_tr,cts with leaf split,-7.5,-58.8,1.7,-,-,-,-,-,-
+top-r16-groute,bf76e1d,pyxis_tr,global route 0 overflow; hold cells as wire repeaters; 119 tile inputs over 45 ps (stopped),-80.1,-,6.0,0,-,-,-,-,-
