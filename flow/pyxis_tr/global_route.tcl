@@ -79,9 +79,56 @@ proc route_electrical {slew_margin cap_margin} {
   set_case_analysis 0 [get_ports $scan_enable_port]
 }
 
+# A buffer on a scan input's way to a port register's scan pin matches the
+# port regions' rule, but its port is on the north edge: joined to the east
+# region after the last repair of top-r17, wire33333 moved 238 um and left
+# scan_in[18] with 48 fF and 415 ps (setup +1.1 to -56.8 ps). Such cells
+# leave the regions before each legalization.
+proc from_scan_port {net depth} {
+  global scan_in_port
+  if {$net eq "NULL" || $depth > 16} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match "$scan_in_port*" [$bterm getName]]} {
+      return 1
+    }
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [single_input [$term getInst]]} {
+      foreach input [[$term getInst] getITerms] {
+        if {[$input isInputSignal]} {
+          return [from_scan_port [$input getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc leave_scan_cells {} {
+  set left 0
+  foreach group [[ord::get_db_block] getGroups] {
+    foreach inst [$group getInsts] {
+      if {[[$inst getMaster] isSequential] || ![single_input $inst]} {
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [from_scan_port [$input getNet] 0]} {
+          $group removeInst $inst
+          incr left
+          break
+        }
+      }
+    }
+  }
+  puts "global_route: $left scan-input cells left the port regions"
+}
+
 proc route_legalize {} {
   global legal_displacement congestion_iterations
   join_port_groups
+  leave_scan_cells
   detailed_placement -max_displacement $legal_displacement
   global_route \
     -congestion_iterations  $congestion_iterations \
