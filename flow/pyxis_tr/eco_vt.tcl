@@ -153,7 +153,7 @@ for {set round 0} {$round < 2} {incr round} {
   set swapped {}
   foreach cell $drivers {
     set target [vt_target $cell $faster]
-    if {$target eq "" || [cell_slack $cell min] < $eco_hold_guard} {
+    if {$target eq "" || [cell_slack $cell min] < $eco_slew_hold_guard} {
       continue
     }
     lappend swapped [swap $cell $target min]

@@ -285,6 +285,10 @@ set eco_hold_margin  5
 # much hold slack on its pins, and slower only with this much setup slack;
 # each round reads up to eco_vt_paths path ends.
 set eco_hold_guard  15
+# A slew miss fails sign-off, so its driver may step up with less hold
+# slack. Top-r17's one miss (place23890, 330 ps against 320 ps at SS) had
+# 15.0 ps; as LVT it reads 294 ps with 11.1 ps of hold.
+set eco_slew_hold_guard 5
 set eco_setup_guard 30
 set eco_vt_rounds   8
 set eco_vt_paths    2000
