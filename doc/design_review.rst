@@ -124,7 +124,11 @@ following table.
        paths inside the top, outside this finding. Run top-r14: 20.7, 16.7
        and 14.5 ps after the tree; sign-off run top-r14-so2 on the routed
        top reads 24.1, 19.7 and 16.8 ps and hold +5.4 ps at FF, and flat
-       timing gives +6.8 ps of hold out of the tiles at FF.
+       timing gives +6.8 ps of hold out of the tiles at FF. Run top-r17:
+       18.8, 15.2 and 13.3 ps after the tree, tile-to-spine hold +23.1 ps
+       at FF; sign-off run top-r17-so1 reads 14.0, 11.0 and 10.3 ps and
+       hold +5.4 ps at FF, and flat timing gives +8.2 ps of hold out of the
+       tiles and +65.9 ps into them at FF.
    * - R9
      - A slot change back to the same source raised no ``east_slot_start``.
      - minor

@@ -49,3 +49,10 @@ top-r15-groute,4be89d9,pyxis_tr,global route 0 overflow; two rounds then a last 
 top-r16-place,eff5679,pyxis_tr,placed on tile views with on-chip variation (45 ps input limit),-72.9,-5197.9,15.0,-,-,5973.7,42941,0.0,-
 top-r16-cts,eff5679,pyxis_tr,cts with leaf split,-7.5,-58.8,1.7,-,-,-,-,-,-
 top-r16-groute,bf76e1d,pyxis_tr,global route 0 overflow; hold cells as wire repeaters; 119 tile inputs over 45 ps (stopped),-80.1,-,6.0,0,-,-,-,-,-
+top-r17-place,c016727,pyxis_tr,placed on tile views with on-chip variation; hold cells barred outside hold repair,-78.3,-4856.2,15.0,-,-,5999.7,42968,0.0,-
+top-r17-cts,c016727,pyxis_tr,cts with leaf split (88 leaves; clock-pin slew 37.4 ps at TT on the estimate),-1.2,-1.2,1.8,-,-,-,-,-,-
+top-r17-groute,760e94e,pyxis_tr,global route 0 overflow; two rounds and a last electrical repair; scan-input cells out of the port regions (first stage -56.8 ps was run again),7.3,0.0,2.9,0,-,-,-,-,-
+top-r17-route,760e94e,pyxis_tr,detailed route 0 violations after 7 passes (2118 s; 14 threads),-,-,-,0,0,6772.1,48545,-,-
+top-r17-eco,bd59626,pyxis_tr,threshold-voltage ECO on the extracted route (10 swaps; 7 pin reports to 0),7.6,0.0,5.4,0,0,-,-,-,-
+top-r17-so1,bd59626,pyxis_tr,signed-off figures of the routed top with its ECO (signoff run top-r17-so1; SIGNOFF OPEN on one tile output at 5.565 fF),7.6,0.0,5.4,0,0,6772.2,-,0.8,-
+top-r17-eco-buffer,uncommitted,pyxis_tr,trial buffer ECO on 14 tile outputs (detailed route stuck at 265 violations after 24 passes; stopped; not in the flow),-,-,-,0,265,-,-,-,-

@@ -14,20 +14,21 @@ phase cache at the slot strobe. It is built as 16 copies of one hardened tile
 `pyxis_tile` around a spine, timing loop, phase cache and AHB-Lite registers in
 the top `pyxis_tr`.
 
-![Routed top, run top-r14](runs/pyxis_tr_final.png)
+![Routed top, run top-r17](runs/pyxis_tr_final.png)
 
 The design is **not signed off**. The tile `pyxis_tile` gives SIGNOFF PASS
 on its routed layout (run tile-r4, rebuilt from the committed flow on a new
 build machine; sign-off run tile-r4-so1, 26 checks passed). The top
-`pyxis_tr` gives **SIGNOFF OPEN** (sign-off run top-r14-so2 on run top-r14,
-excerpt in runs/top-r14-signoff.txt): 28 checks pass, among them slack
-(setup +10.1 ps at SS, hold +5.4 ps at FF), clocks (clock-pin slew 43.8 ps
-at TT), ir (VDD 1.19%, VSS 1.16%), equiv, rtl, lvs, drc on the drawn
-windows, routing and gatesim on the final netlist. Only electrical stays
-open in signoff/pending: 37 pins over the 320 ps slew limit at SS (52 at
-FF), all on one 115-load net, and one tile output at 5.53 fF against 5 fF.
-The project's flat timing across the hierarchy still misses setup by
--11.9 ps at SS into g_tile[14] (runs/top-r14.rst, section 7).
+`pyxis_tr` gives **SIGNOFF OPEN** (sign-off run top-r17-so1 on run top-r17,
+excerpt in runs/top-r17-signoff.txt): 28 checks pass, among them slack
+(setup +7.6 ps at SS, hold +5.4 ps at FF), clocks, ir, equiv, rtl, lvs,
+drc on the drawn windows, routing and gatesim on the final netlist. Only
+electrical stays open in signoff/pending: one tile output,
+g_tile[6] res_samples[26], carries 5.565 fF against 5 fF at SS, where
+sign-off counts the tile pin's own 1.04 fF that the flow's repair left
+out. No pin is over the slew limit. The project's flat timing across the
+hierarchy passes (setup +4.2 ps at SS, hold +5.4 ps at FF;
+runs/top-r17.rst, section 8).
 
 The RTL is frozen at commit f0dabfd. Its last change, the carry-save error
 sums, came from run top-r8. The routed tile is shown in
@@ -54,27 +55,27 @@ named layout.
 | Tile IR drop | 1.5% (tile share of 3%) | VDD 0.20%, VSS 0.27% | tile-r4-so1 |
 | Tile utilization | 58% | 58.9% (final, fill apart) | tile-r3, 3b016f1 |
 | Tile DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | tile-r4-so1 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, electrical open | top-r14-so2 on top-r14, 58450c4 |
-| Top setup at SS | slack at least 0 | +10.1 ps signed off (-4.9 ps before the threshold-voltage ECO) | top-r14-so2 |
-| Top hold at FF | slack at least 0 | +5.4 ps signed off | top-r14-so2 |
-| Top port-register skew | 30 ps | 24.1, 19.7 and 16.8 ps at SS, TT and FF (limit 47.05 ps in sign-off) | top-r14-so2 |
-| Top clock-pin slew at TT | 60 ps | 43.8 ps, 0 of 7,096 pins over | top-r14-so2 |
-| Top IR drop | 1.5% (top share of 3%) | VDD 1.19%, VSS 1.16% (top-r13: VSS 3.58%) | top-r14-so2 |
-| Top electrical limits | slew 320 ps, tile outputs 5 fF, a buffer at every port | 37 pins over at SS, 52 at FF (one net); 1 tile output at 5.53 fF; every port buffered (miss) | top-r14-so2 |
-| Top routing, DRC, LVS | no open, short or class beyond a stock block's | pass (DRC on 176 of 880 windows) | top-r14-so2 |
-| Top global route | no overflow | 0 on every layer | top-r14, 52e6c3f |
-| Top detailed route | no violation | 0 after 8 passes, 50 min on 14 threads | top-r14, 52e6c3f |
-| Flat timing across the hierarchy | slack at least 0 | -11.9 ps setup at SS into g_tile[14], 9 endpoints (miss); hold +5.4 ps at FF | `make flat-timing` on top-r14-so2 and tile-r4-so1 |
-| SLVT share | at most 28% of cells | 0.7% (1,483 of 218,313 cells, top and 16 tiles) | `make slvt-share` on top-r14 and tile-r4 |
-| Channels between tiles | at most 10 um | 8.208 um | top-r14 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, electrical open | top-r17-so1 on top-r17, bd59626 |
+| Top setup at SS | slack at least 0 | +7.6 ps signed off (+7.5 ps before the threshold-voltage ECO) | top-r17-so1 |
+| Top hold at FF | slack at least 0 | +5.4 ps signed off (+1.3 ps before the ECO) | top-r17-so1 |
+| Top port-register skew | 30 ps | 14.0, 11.0 and 10.3 ps at SS, TT and FF (limit 47.05 ps in sign-off) | top-r17-so1 |
+| Top clock-pin slew at TT | 60 ps | 52.2 ps, 0 of 7,096 pins over | top-r17-so1 |
+| Top IR drop | 1.5% (top share of 3%) | VDD 1.19%, VSS 1.16% | top-r17-so1 |
+| Top electrical limits | slew 320 ps, tile outputs 5 fF, a buffer at every port | 0 pins over 320 ps; 1 tile output at 5.565 fF at SS, 5.683 fF at FF (miss); every port buffered | top-r17-so1 |
+| Top routing, DRC, LVS | no open, short or class beyond a stock block's | pass (DRC on 176 of 880 windows) | top-r17-so1 |
+| Top global route | no overflow | 0 on every layer | top-r17, 760e94e |
+| Top detailed route | no violation | 0 after 7 passes, 35 min on 14 threads | top-r17, 760e94e |
+| Flat timing across the hierarchy | slack at least 0 | setup +4.2 ps at SS, hold +5.4 ps at FF, func and shift | `make flat-timing` on top-r17-so1 and tile-r4-so1 |
+| SLVT share | at most 28% of cells | 0.8% (1,855 of 220,451 cells, top and 16 tiles) | `make slvt-share` on top-r17 and tile-r4 |
+| Channels between tiles | at most 10 um | 8.208 um | top-r17 |
 | Tile cells | 24,000 planned (cap 48,000) | 10,738 placed | tile-r3 |
-| Top cells, own logic | 20,000 planned (cap 40,000) | 31,220 buffers and ties aside (sign-off size); 46,407 in the final layout, fill and taps apart | top-r14-so2; top-r14 |
-| Whole design | about 404,000 cells | 218,313 logic cells, top and 16 tiles | `make slvt-share` on top-r14 and tile-r4 |
-| Die outline | reported for the limits | 394.416 x 213.84 um, 84,342 um2 (specification 9.1) | top-r14 floorplan log |
+| Top cells, own logic | 20,000 planned (cap 40,000) | 31,220 buffers and ties aside (sign-off size); 48,545 in the final layout, fill and taps apart | top-r17-so1; top-r17 |
+| Whole design | about 404,000 cells | 220,451 logic cells, top and 16 tiles | `make slvt-share` on top-r17 and tile-r4 |
+| Die outline | reported for the limits | 394.416 x 213.84 um, 84,342 um2 (specification 9.1) | top-r17-so1 (die_area_um2) |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.6% and 99.5% | `signoff --only coverage`, 9b1e2ed |
 | Mutants | 26 of 30, 14 of 20 in control | tile 30 and 18, top 30 and 18 | `signoff --only mutants`, tile 9b1e2ed, top f0dabfd |
-| Scan flush | every chain | tile 1 chain of 560 flops; top 20 chains on the final netlist, longest 1,150 | `make scan-flush-top` on top-r14 views |
-| Top scan chains | near 1,000 flops, at most 1,200 | 20 chains, longest 1,150, 0 broken, 0 mixing clocks | `make top-check-final` on top-r14 |
+| Scan flush | every chain | tile 1 chain of 560 flops; top 20 chains on the final netlist, longest 1,150 | `make scan-flush-top` on top-r17 views |
+| Top scan chains | near 1,000 flops, at most 1,200 | 20 chains, longest 1,150, 0 broken, 0 mixing clocks | floorplan check of the final top-r17 layout |
 | Four-state reset | no control output unknown | pass | `make four-state`, efd6bf2 |
 
 The tile is far below its planned size because its coefficient ROM stores Booth
@@ -85,21 +86,27 @@ added to reach the planned size.
 
 Each miss stands in signoff/pending with its figure. The main ones are these:
 
-- electrical (sign-off run top-r14-so2): 37 pins exceed the 320 ps slew
-  limit at SS, 33 at TT and 52 at FF, all loads of one net (net20564, the
-  115 shifter selects of segment 0, driven by one BUFx10; worst 348 ps at
-  SS, 375 ps at FF), and g_tile[0] res_samples[30] carries 5.53 fF against
-  its 5 fF. Both want a buffer and a reroute. The threshold-voltage ECO
-  (flow/pyxis_tr/eco_vt.tcl) cannot add one: it only swaps cells between
-  LVT, RVT and SLVT, which share size and pins, so that no wire moves.
-  Repair on the route estimate, with a 20% slew margin, left that net
-  alone, and neither Liberty nor the SDC limits fanout; a fanout limit for
-  repair ahead of the tree is the next change, and needs a new route.
-- Flat timing (`make flat-timing`, the top and its 16 tile netlists with
-  their SPEF) misses setup by -11.9 ps at SS on 9 paths from
-  g_segment[3].u_segment.phase_copy[9] into g_tile[14], where sign-off,
-  which times the tile by its Liberty view, reads +10.1 ps. The same 22 ps
-  gap stood in top-r13; its cause in the tile's timing model is not read.
+- electrical (sign-off run top-r17-so1): g_tile[6] res_samples[26] carries
+  5.565 fF at SS and 5.683 fF at FF against the view's 5 fF. Sign-off
+  counts the tile pin's own capacitance (1.04 fF in the SS view) in the
+  load; OpenSTA's check, and so the flow's repair, does not, and read
+  4.5 fF. The tile views now state each output's limit less the pin's own
+  capacitance (flow/timing_model.tcl), which the top's repair meets from
+  the next placement on. A buffer ECO on the routed top (14 tile outputs)
+  left 265 detailed-route violations that did not fall over 24 passes, and
+  was not added to the flow (runs/top-r17.rst, section 7).
+- The tile views carry on-chip variation and the input slew since run
+  top-r16 (runs/top-r16.rst): write_timing_model drops every derate and
+  times inputs at 0 ps of slew, which left the views' setup 17 to 41 ps
+  short of flat timing. Flat timing of top-r17 now reads 3.4 ps below
+  sign-off at the worst path.
+- The top's repairs split nets above 32 loads (one BUFx10 on 114 loads read
+  348 ps extracted in top-r14), and bar the hold cells HB1xp67 and HB2xp67
+  outside hold repair (they were taken as wire repeaters 1,165 times in
+  top-r16). Cells on a scan input's way to a port register leave the port
+  regions before each legalization of the route stage; the session's
+  region rule still joins them at placement, and taking them out there
+  needs a new floorplan run.
 - The clock and timing ECOs that move cells (flow/pyxis_tr/eco_clock.tcl,
   eco.tcl) stand out of the chain: their incremental detailed route has not
   run to the end on the top (runs/top-r13.rst, section 5). The leaf split
