@@ -147,41 +147,16 @@ puts [format "timing_model: %d input constraints timed again, setup raised by up
 # The input constraints hold up to the slew above, and the output arcs for a
 # buffer near the pin. The view states both as pin limits, which the
 # parent's repair then meets. Every pin group gets its limit below its
-# direction, and bus groups keep none. An output's limit is the load that
-# the parent may add: sign-off counts the pin's own capacitance in its load
-# (top-r17-so1 read g_tile[6] res_samples[26] at 5.57 fF with 1.04 fF of it
-# the pin's, where OpenSTA's check and the top's repair read 4.5 fF), so the
-# pin's capacitance is taken off the output limit.
-set inputs [regsub -all {(pin\("[^"]+"\) \{\n(\s*)direction : input;)} $text \
+# direction, and bus groups keep none.
+set inputs  [regsub -all {(pin\("[^"]+"\) \{\n(\s*)direction : input;)} $text \
   "\\1\n\\2max_transition : $input_slew_limit;" text]
-set lines     {}
-set direction {}
-set outputs   0
-set tightest  $output_load_limit
-foreach line [split $text \n] {
-  if {[regexp {^\s*pin\("[^"]+"\)} $line]} {
-    set direction {}
-  } elseif {[regexp {^\s*direction : (\w+);} $line -> direction]} {
-  } elseif {$direction eq "output" && [regexp {^(\s*)capacitance : ([-0-9.eE]+);} $line -> indent own]} {
-    set limit [expr {$output_load_limit - $own}]
-    if {$limit <= 0} {
-      error "timing_model: an output of $view.partial has $own fF of its own against $output_load_limit fF"
-    }
-    set tightest [expr {min($tightest, $limit)}]
-    lappend lines [format {%smax_capacitance : %.4f;} $indent $limit]
-    set direction {}
-    incr outputs
-  }
-  lappend lines $line
-}
-set text [join $lines \n]
-set declared [regexp -all {direction : output;} $text]
-if {$inputs == 0 || $outputs == 0 || $outputs != $declared} {
-  error "timing_model: $inputs inputs limited, $outputs of $declared outputs with a capacitance in $view.partial"
+set outputs [regsub -all {(pin\("[^"]+"\) \{\n(\s*)direction : output;)} $text \
+  "\\1\n\\2max_capacitance : $output_load_limit;" text]
+if {$inputs == 0 || $outputs == 0} {
+  error "timing_model: $inputs input and $outputs output pins found in $view.partial"
 }
 set handle [open $view.partial w]
 puts -nonewline $handle $text
 close $handle
 file rename -force $view.partial $view
-puts [format "timing_model: %d inputs limited to %.1f ps, %d outputs to %.1f fF less their own capacitance (tightest %.3f fF)" \
-  $inputs $input_slew_limit $outputs $output_load_limit $tightest]
+puts "timing_model: $inputs inputs limited to $input_slew_limit ps, $outputs outputs to $output_load_limit fF"

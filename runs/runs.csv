@@ -56,3 +56,6 @@ top-r17-route,760e94e,pyxis_tr,detailed route 0 violations after 7 passes (2118 
 top-r17-eco,bd59626,pyxis_tr,threshold-voltage ECO on the extracted route (10 swaps; 7 pin reports to 0),7.6,0.0,5.4,0,0,-,-,-,-
 top-r17-so1,bd59626,pyxis_tr,signed-off figures of the routed top with its ECO (signoff run top-r17-so1; SIGNOFF OPEN on one tile output at 5.565 fF),7.6,0.0,5.4,0,0,6772.2,-,0.8,-
 top-r17-eco-buffer,uncommitted,pyxis_tr,trial buffer ECO on 14 tile outputs (detailed route stuck at 265 violations after 24 passes; stopped; not in the flow),-,-,-,0,265,-,-,-,-
+top-r18-place,f7fe745,pyxis_tr,placed on tile views with output limits less the pin's capacitance,-56.9,-2363.3,15.0,-,-,6008.3,43031,0.0,-
+top-r18-cts,f7fe745,pyxis_tr,cts with leaf split (82 leaves),-17.1,-,8.6,-,-,-,-,-,-
+top-r18-groute,f7fe745,pyxis_tr,global route 0 overflow; 4 tile outputs over limits that counted the pin twice (stopped; views reverted),-19.4,-91.4,4.6,0,-,-,-,-,-

@@ -138,12 +138,27 @@ Wire (um)                          804,570                 813,920
 drc run time (s)                   1,686                   1,498
 =================================  ======================  =================
 
-The one miss is g_tile[6].u_tile/res_samples[26]. Sign-off counts the
-tile pin's own capacitance in its load (1.04 fF in the SS view), while the
-capacitance check of OpenSTA, and so every repair of the flow, reads the
-wires and the load pins alone: 4.5 fF there, under the view's 5 fF. Of the
-14 tile outputs that read over 4.5 fF with their pins, this was the only
-one over 5 fF at sign-off.
+The one miss is g_tile[6].u_tile/res_samples[26]. OpenSTA alone, on
+sign-off's netlist and SS SPEF with the tile's SS view, reads the same
+figure and fails it too:
+
+================================  =======  =======  ========  ==========
+Net of the tile output            wire     pins     total     sign-off
+================================  =======  =======  ========  ==========
+g_tile[6] res_samples[26]         4.076    1.489    5.565     5.565, fail
+g_tile[15] scan_out               4.646    0.829    5.475     pass
+g_tile[2] res_samples[55]         4.199    1.038    5.237     pass
+g_tile[0] res_samples[22]         1.926    2.416    4.342     pass
+================================  =======  =======  ========  ==========
+
+The pins' figure holds the tile pin's own capacitance from the view (1.04
+fF on res_samples[26], 1.91 fF on res_samples[22]) and the load's. Why the
+two other nets over 5 fF pass in both OpenSTA and sign-off was not read.
+The ECO's closing check (report_check_types in its OpenROAD session, on its
+own extraction) listed no capacitance violator, though the net read
+5.565 fF there too; that was not read either. The flow's repairs leave a
+net that a tile output drives as it is: top-r14's estimate of 4.96 fF on
+such a net stayed under a 25% margin.
 
 7. Buffer ECO trial, and the view's output limit
 ================================================
@@ -158,11 +173,17 @@ threshold-voltage swaps was kept, and the trial was not added to the flow.
 The cause of the violations was not read (the run was stopped before the
 router wrote its report).
 
-The fix went into the tile views instead: each output's max_capacitance
-is now the 5 fF of the view less the pin's own capacitance (3.09 to 4.71
-fF in the SS view, flow/timing_model.tcl), so that the top's repairs meet
-what sign-off reads. Run top-r18 rebuilds the top from global placement on
-those views (runs/top-r18.rst).
+A first answer put the pin's own capacitance into the tile views, as each
+output's max_capacitance less the pin's capacitance (3.09 to 4.71 fF in
+the SS view). Run top-r18 was built from global placement on those views
+and stopped at its global route: the limit counted the pin twice, since
+the check already holds it (res_samples[22] of four tiles read 4.2 to 4.6
+fF against 3.09 fF, and repair cannot mend a net that a tile pin drives),
+and setup read -19.4 ps after the last electrical repair. The views went
+back to 5 fF on every output (runs/top-r18.rst). The route stage now puts
+a buffer beside every tile output whose net, every pin included, reads
+over 4.0 fF on the first route estimate (flow/pyxis_tr/global_route.tcl,
+run top-r19).
 
 8. Own checks on the finished top
 =================================

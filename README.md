@@ -24,9 +24,9 @@ excerpt in runs/top-r17-signoff.txt): 28 checks pass, among them slack
 (setup +7.6 ps at SS, hold +5.4 ps at FF), clocks, ir, equiv, rtl, lvs,
 drc on the drawn windows, routing and gatesim on the final netlist. Only
 electrical stays open in signoff/pending: one tile output,
-g_tile[6] res_samples[26], carries 5.565 fF against 5 fF at SS, where
-sign-off counts the tile pin's own 1.04 fF that the flow's repair left
-out. No pin is over the slew limit. The project's flat timing across the
+g_tile[6] res_samples[26], carries 5.565 fF against 5 fF at SS, a net that
+the flow's repairs leave alone, since a tile pin drives it. No pin is over
+the slew limit. The project's flat timing across the
 hierarchy passes (setup +4.2 ps at SS, hold +5.4 ps at FF;
 runs/top-r17.rst, section 8).
 
@@ -87,14 +87,15 @@ added to reach the planned size.
 Each miss stands in signoff/pending with its figure. The main ones are these:
 
 - electrical (sign-off run top-r17-so1): g_tile[6] res_samples[26] carries
-  5.565 fF at SS and 5.683 fF at FF against the view's 5 fF. Sign-off
-  counts the tile pin's own capacitance (1.04 fF in the SS view) in the
-  load; OpenSTA's check, and so the flow's repair, does not, and read
-  4.5 fF. The tile views now state each output's limit less the pin's own
-  capacitance (flow/timing_model.tcl), which the top's repair meets from
-  the next placement on. A buffer ECO on the routed top (14 tile outputs)
-  left 265 detailed-route violations that did not fall over 24 passes, and
-  was not added to the flow (runs/top-r17.rst, section 7).
+  5.565 fF at SS and 5.683 fF at FF against the view's 5 fF (1.04 fF of it
+  the tile pin's own capacitance, which both sign-off and OpenSTA count).
+  The flow's repairs leave a net that a tile pin drives as it is. The route
+  stage now buffers every tile output whose net reads over 4.0 fF on the
+  first route estimate (run top-r19). A buffer ECO on the routed top (14
+  tile outputs) left 265 detailed-route violations that did not fall over
+  24 passes, and was not added to the flow; tile views with the pin's
+  capacitance taken off the output limit counted it twice (run top-r18,
+  stopped at global route; runs/top-r17.rst, section 7).
 - The tile views carry on-chip variation and the input slew since run
   top-r16 (runs/top-r16.rst): write_timing_model drops every derate and
   times inputs at 0 ps of slew, which left the views' setup 17 to 41 ps
