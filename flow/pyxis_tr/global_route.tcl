@@ -150,6 +150,67 @@ proc route_repair {setup_margin} {
     $setup_margin [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
+# ============================================================================
+# Buffers at heavy tile outputs
+# ============================================================================
+
+# A tile output cannot be resized, and repair leaves its net alone (see
+# tile_output_load in the settings). Each output whose net reads more than
+# tile_output_load gets a port buffer 1.5 um outside the tile's edge, in
+# the spine, ahead of the repair rounds, which then time and legalize it.
+# The buffers are kept from removal until the stage ends.
+proc buffer_tile_outputs {limit file} {
+  global port_buffer
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  estimate_parasitics -global_routing
+  # insert_buffer -location legalizes the new cell at once, and the
+  # legalizer's grid is built only by a placement command: without it the
+  # first insertion stopped with SIGFPE in dpl::Opendp::pointOffMacro.
+  # check_placement builds it and moves nothing.
+  check_placement
+  set handle [open $file w]
+  set index 0
+  set read  0
+  foreach pin [get_pins -quiet g_tile*.u_tile/* -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+      continue
+    }
+    incr read
+    set load [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]
+    if {$load <= $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set pin_box  [$iterm getBBox]
+    set tile_box [[$iterm getInst] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]
+    if {$y >= [$tile_box yMax] / double($units) - 0.5} {
+      set y [expr {$y + 1.5}]
+    } elseif {$y <= [$tile_box yMin] / double($units) + 0.5} {
+      set y [expr {$y - 1.5}]
+    } else {
+      error "global_route: [get_full_name $pin] is on no north or south edge of its tile"
+    }
+    set name tile_buffer_$index
+    insert_buffer -buffer_cell $port_buffer -net $net -location [list $x $y] \
+      -buffer_name $name -net_name tile_buffer_net_$index
+    set_dont_touch [get_cells $name]
+    puts $handle [format "%-40s %6.3f fF  %s at (%.3f, %.3f) um" [get_full_name $pin] $load $name $x $y]
+    incr index
+  }
+  close $handle
+  if {$read == 0} {
+    error "global_route: no tile output net was read"
+  }
+  puts "global_route: $index of $read tile outputs over $limit fF got a buffer, see $file"
+  return $index
+}
+
+set tile_buffers [buffer_tile_outputs $tile_output_load [report_file tile_output_buffers.rpt]]
+
 foreach margin $route_setup_margins {
   route_repair $margin
 }
@@ -167,6 +228,9 @@ puts [format "global_route: after the last electrical repair, setup %.1f ps, hol
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 check_placement -verbose
+if {$tile_buffers > 0} {
+  unset_dont_touch [get_cells tile_buffer_*]
+}
 
 # ============================================================================
 # Reports

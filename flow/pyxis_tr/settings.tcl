@@ -263,6 +263,14 @@ set route_hold_margin     10
 set route_setup_margins   {25 15}
 set route_slew_margin     30
 set route_cap_margin      25
+# Electrical repair leaves a net that a tile output drives as it is (the
+# 4.96 fF estimate of top-r14 stayed under a 25% margin), and sign-off counts
+# the tile pin's own capacitance in the load (g_tile[6] res_samples[26] read
+# 5.565 fF, of it 1.04 fF the pin's, run top-r17-so1). A tile output whose
+# net, every pin included, reads more than this on the first route estimate
+# gets a buffer beside the pin: 20% below the 5 fF limit against the 12% by
+# which extraction exceeded the estimate.
+set tile_output_load      4.0
 
 # ============================================================================
 # Detailed route
