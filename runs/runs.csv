@@ -59,3 +59,7 @@ top-r17-eco-buffer,uncommitted,pyxis_tr,trial buffer ECO on 14 tile outputs (det
 top-r18-place,f7fe745,pyxis_tr,placed on tile views with output limits less the pin's capacitance,-56.9,-2363.3,15.0,-,-,6008.3,43031,0.0,-
 top-r18-cts,f7fe745,pyxis_tr,cts with leaf split (82 leaves),-17.1,-,8.6,-,-,-,-,-,-
 top-r18-groute,f7fe745,pyxis_tr,global route 0 overflow; 4 tile outputs over limits that counted the pin twice (stopped; views reverted),-19.4,-91.4,4.6,0,-,-,-,-,-
+top-r19-groute,3206e87,pyxis_tr,global route 0 overflow; 274 tile outputs over 4.0 fF buffered before the repair rounds,8.8,0.0,5.5,0,-,-,-,-,-
+top-r19-route,3206e87,pyxis_tr,detailed route 0 violations after 7 passes (2410 s; 14 threads),-,-,-,0,0,-,-,-,-
+top-r19-eco,3206e87,pyxis_tr,threshold-voltage ECO on the extracted route (36 swaps; 18 pin reports to 1),5.4,0.0,5.9,0,0,-,-,-,-
+top-r19-so1,3206e87,pyxis_tr,signed-off figures of the routed top with its ECO (signoff run top-r19-so1; SIGNOFF OPEN: one pin at 368.7 ps and one tile output at 6.343 fF),5.4,0.0,5.9,0,0,6781.8,-,-,-
