@@ -14,9 +14,14 @@
 
 source flow/pyxis_tr/eco_session.tcl
 
-eco_open $build/10_routed.odb
+# The stage runs on the detailed route and again after the buffer ECO's
+# new route (ECO_VT_INPUT, ECO_VT_TAG for its reports).
+set eco_vt_input [expr {[info exists ::env(ECO_VT_INPUT)] ? $::env(ECO_VT_INPUT) : "10_routed"}]
+set eco_vt_tag   [expr {[info exists ::env(ECO_VT_TAG)] ? $::env(ECO_VT_TAG) : "eco_vt"}]
+
+eco_open $build/$eco_vt_input.odb
 set masters [eco_masters]
-extract_routed eco_vt_before
+extract_routed ${eco_vt_tag}_before
 
 proc worst_setup {} { return [sta::time_sta_ui [sta::worst_slack_cmd max]] }
 proc worst_hold  {} { return [sta::time_sta_ui [sta::worst_slack_cmd min]] }
@@ -115,7 +120,8 @@ proc swap {cell lib_cell which} {
 # Pins over their slew limit, read from the violator report of every loaded
 # corner; each yields the cell that drives its net.
 proc slew_drivers {} {
-  set file [report_file eco_vt_slew.rpt]
+  global eco_vt_tag
+  set file [report_file ${eco_vt_tag}_slew.rpt]
   report_check_types -max_slew -violators > $file
   set handle [open $file]
   set text [read $handle]
@@ -299,13 +305,13 @@ for {set round 0} {$round < $eco_vt_rounds} {incr round} {
 # Figures
 # ============================================================================
 
-set paths [report_file eco_vt_timing.rpt]
+set paths [report_file ${eco_vt_tag}_timing.rpt]
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $paths
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $paths
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $paths
 
 set clock_after [worst_clock_slew tt]
-set metrics [report_file eco_vt_metrics.txt]
+set metrics [report_file ${eco_vt_tag}_metrics.txt]
 set handle  [open $metrics w]
 puts $handle [format "setup_wns_before_ps   %.1f" $setup_before]
 puts $handle [format "hold_wns_before_ps    %.1f" $hold_before]
@@ -326,7 +332,7 @@ puts [exec cat $metrics]
 # vias (sign-off lvs, gds/wires, on the first ECO of top-r14). This session
 # therefore saves no layout: it lists its swaps, and eco_vt_apply.tcl makes
 # them on the routed checkpoint as it was.
-set swaps [report_file eco_vt_swaps.txt]
+set swaps [report_file ${eco_vt_tag}_swaps.txt]
 set handle [open $swaps w]
 set count 0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -8,11 +8,15 @@
 
 source flow/pyxis_tr/session.tcl
 
-read_db $build/10_routed.odb
+set eco_vt_input  [expr {[info exists ::env(ECO_VT_INPUT)] ? $::env(ECO_VT_INPUT) : "10_routed"}]
+set eco_vt_tag    [expr {[info exists ::env(ECO_VT_TAG)] ? $::env(ECO_VT_TAG) : "eco_vt"}]
+set eco_vt_output [expr {[info exists ::env(ECO_VT_OUTPUT)] ? $::env(ECO_VT_OUTPUT) : "11_eco_vt"}]
+
+read_db $build/$eco_vt_input.odb
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-set handle [open [report_file eco_vt_swaps.txt]]
+set handle [open [report_file ${eco_vt_tag}_swaps.txt]]
 set lines [split [string trim [read $handle]] \n]
 close $handle
 
@@ -42,4 +46,4 @@ foreach line $lines {
 }
 puts "eco_vt_apply: $count cells swapped"
 
-save_stage $build/11_eco_vt.odb
+save_stage $build/$eco_vt_output.odb

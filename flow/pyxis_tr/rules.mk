@@ -76,6 +76,11 @@ $(TOP_STAMPS)/11_eco.md5:       $(TOP_TILE) flow/pyxis_tr/eco.tcl flow/pyxis_tr/
                                 $(TOP)/settings/ECO.tcl
 $(TOP_STAMPS)/11_eco_vt.md5:    $(TOP_TILE) flow/pyxis_tr/eco_vt.tcl flow/pyxis_tr/eco_vt_apply.tcl flow/pyxis_tr/eco_session.tcl flow/pyxis_tr/clock_split.tcl \
                                 $(TOP_SESSION) $(TOP_SDC) $(TOP)/settings/ECO.tcl
+$(TOP_STAMPS)/12_eco_route.md5: $(TOP_TILE) flow/pyxis_tr/eco_buffer.tcl flow/pyxis_tr/eco_session.tcl flow/pyxis_tr/clock_split.tcl \
+                                $(TOP_SESSION) $(TOP_SDC) $(TOP)/settings/ECO.tcl
+$(TOP_STAMPS)/12_eco_buffer.md5: flow/pyxis_tr/detail_route.tcl $(TOP_SESSION) $(TOP)/settings/DetailRoute.tcl
+$(TOP_STAMPS)/13_eco_vt.md5:    $(TOP_TILE) flow/pyxis_tr/eco_vt.tcl flow/pyxis_tr/eco_vt_apply.tcl flow/pyxis_tr/eco_session.tcl flow/pyxis_tr/clock_split.tcl \
+                                $(TOP_SESSION) $(TOP_SDC) $(TOP)/settings/ECO.tcl
 $(TOP_STAMPS)/final.md5:        flow/pyxis_tr/finish.tcl $(TOP_SESSION) $(TOP)/settings/Finish.tcl
 $(TOP_STAMPS)/stream.md5:       flow/gds.py $(TOP)/tile/pyxis_tile.lef $(TILE)/final.gds
 $(TOP_STAMPS)/views.md5:        $(TOP_TILE) flow/pyxis_tr/views.tcl $(TOP_SESSION) $(TOP_SDC) constraints/pyxis_tr/views.sdc \
@@ -142,13 +147,27 @@ $(TOP)/11_eco_vt.odb: $(TOP)/10_routed.odb $(TOP_STAMPS)/11_eco_vt.md5
 	$(call no_unmatched,pyxis_tr,11_eco_vt)
 	$(call run_openroad,pyxis_tr,11_eco_vt_apply,flow/pyxis_tr/eco_vt_apply.tcl)
 
-# The finish reads the threshold-voltage ECO, which keeps every wire. The
-# clock and timing ECOs (11_eco_clock, 11_eco) stand out of the chain: on
-# top-r13's clean route the clock ECO's detailed route of 21 rerouted nets
-# met 738,336 violations at 30% of its first pass, and after the fix of
-# commit 62ca8b0 its reroute has not yet converged on the top (make
-# build/pyxis_tr/11_eco.odb runs them).
-TOP_FINISH_INPUT := 11_eco_vt
+# Buffers at the last electrical misses, a new route of the whole design,
+# and the threshold-voltage swaps again on that route
+$(TOP)/12_eco_route.odb: $(TOP)/11_eco_vt.odb $(TOP_STAMPS)/12_eco_route.md5
+	$(call run_openroad,pyxis_tr,12_eco_route,flow/pyxis_tr/eco_buffer.tcl)
+	$(call no_unmatched,pyxis_tr,12_eco_route)
+
+$(TOP)/12_eco_buffer.odb: $(TOP)/12_eco_route.odb $(TOP_STAMPS)/12_eco_buffer.md5
+	$(call run_openroad,pyxis_tr,12_eco_buffer,flow/pyxis_tr/detail_route.tcl,ROUTE_INPUT=12_eco_route ROUTE_OUTPUT=12_eco_buffer ROUTE_TAG=eco_route)
+
+$(TOP)/13_eco_vt.odb: $(TOP)/12_eco_buffer.odb $(TOP_STAMPS)/13_eco_vt.md5
+	$(call run_openroad,pyxis_tr,13_eco_vt,flow/pyxis_tr/eco_vt.tcl,ECO_VT_INPUT=12_eco_buffer ECO_VT_TAG=eco_vt2)
+	$(call no_unmatched,pyxis_tr,13_eco_vt)
+	$(call run_openroad,pyxis_tr,13_eco_vt_apply,flow/pyxis_tr/eco_vt_apply.tcl,ECO_VT_INPUT=12_eco_buffer ECO_VT_TAG=eco_vt2 ECO_VT_OUTPUT=13_eco_vt)
+
+# The finish reads the second threshold-voltage ECO, which keeps every
+# wire. The clock and timing ECOs (11_eco_clock, 11_eco) stand out of the
+# chain: on top-r13's clean route the clock ECO's detailed route of 21
+# rerouted nets met 738,336 violations at 30% of its first pass, and after
+# the fix of commit 62ca8b0 its reroute has not yet converged on the top
+# (make build/pyxis_tr/11_eco.odb runs them).
+TOP_FINISH_INPUT := 13_eco_vt
 
 $(TOP)/final.odb: $(TOP)/$(TOP_FINISH_INPUT).odb $(TOP_STAMPS)/final.md5
 	$(call run_openroad,pyxis_tr,final,flow/pyxis_tr/finish.tcl,FINISH_INPUT=$(TOP_FINISH_INPUT))

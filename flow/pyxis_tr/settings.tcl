@@ -306,6 +306,12 @@ set eco_vt_paths    2000
 # rerouted leaves. A leaf above it is split in two, a single load's driver
 # steps up the ladder.
 set eco_corners           {SS TT FF}
+# Buffer ECO (eco_buffer.tcl): a net gets a buffer when a pin reads over the
+# kit's 320 ps slew limit less this share, or a tile output over this load,
+# every pin included. A new route moves each figure a little.
+set eco_slew_limit        320.0
+set eco_slew_margin       5
+set eco_tile_output_load  4.5
 set eco_clock_slew_target 55.0
 
 # ============================================================================
