@@ -128,7 +128,9 @@ following table.
        18.8, 15.2 and 13.3 ps after the tree, tile-to-spine hold +23.1 ps
        at FF; sign-off run top-r17-so1 reads 14.0, 11.0 and 10.3 ps and
        hold +5.4 ps at FF, and flat timing gives +8.2 ps of hold out of the
-       tiles and +65.9 ps into them at FF.
+       tiles and +65.9 ps into them at FF. Sign-off run top-r20-so1, after
+       the buffer ECO's new route, reads 15.7, 12.0 and 10.0 ps and hold
+       +7.4 ps at FF; flat timing gives +8.4 ps of hold out of the tiles.
    * - R9
      - A slot change back to the same source raised no ``east_slot_start``.
      - minor

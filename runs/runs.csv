@@ -63,3 +63,7 @@ top-r19-groute,3206e87,pyxis_tr,global route 0 overflow; 274 tile outputs over 4
 top-r19-route,3206e87,pyxis_tr,detailed route 0 violations after 7 passes (2410 s; 14 threads),-,-,-,0,0,-,-,-,-
 top-r19-eco,3206e87,pyxis_tr,threshold-voltage ECO on the extracted route (36 swaps; 18 pin reports to 1),5.4,0.0,5.9,0,0,-,-,-,-
 top-r19-so1,3206e87,pyxis_tr,signed-off figures of the routed top with its ECO (signoff run top-r19-so1; SIGNOFF OPEN: one pin at 368.7 ps and one tile output at 6.343 fF),5.4,0.0,5.9,0,0,6781.8,-,-,-
+top-r20-eco-route,467a7ed,pyxis_tr,buffer ECO (15 buffers) and a new global route of the whole design,-17.0,-,7.3,0,-,-,-,-,-
+top-r20-route,467a7ed,pyxis_tr,detailed route of the whole design again 0 violations after 7 passes (2755 s; 14 threads),-,-,-,0,0,-,-,-,-
+top-r20-eco,467a7ed,pyxis_tr,second threshold-voltage ECO (12 swaps; 1 pin report left),7.2,0.0,2.5,0,0,6783.3,48594,-,-
+top-r20-so1,467a7ed,pyxis_tr,signed-off figures (signoff run top-r20-so1; SIGNOFF OPEN on one pin at 337.5 ps at SS),7.2,0.0,7.4,0,0,6783.3,48596,0.8,-

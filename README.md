@@ -14,21 +14,19 @@ phase cache at the slot strobe. It is built as 16 copies of one hardened tile
 `pyxis_tile` around a spine, timing loop, phase cache and AHB-Lite registers in
 the top `pyxis_tr`.
 
-![Routed top, run top-r17](runs/pyxis_tr_final.png)
+![Routed top, run top-r20](runs/pyxis_tr_final.png)
 
 The design is **not signed off**. The tile `pyxis_tile` gives SIGNOFF PASS
 on its routed layout (run tile-r4, rebuilt from the committed flow on a new
 build machine; sign-off run tile-r4-so1, 26 checks passed). The top
-`pyxis_tr` gives **SIGNOFF OPEN** (sign-off run top-r17-so1 on run top-r17,
-excerpt in runs/top-r17-signoff.txt): 28 checks pass, among them slack
-(setup +7.6 ps at SS, hold +5.4 ps at FF), clocks, ir, equiv, rtl, lvs,
+`pyxis_tr` gives **SIGNOFF OPEN** (sign-off run top-r20-so1 on run top-r20,
+excerpt in runs/top-r20-signoff.txt): 28 checks pass, among them slack
+(setup +7.2 ps at SS, hold +7.4 ps at FF), clocks, ir, equiv, rtl, lvs,
 drc on the drawn windows, routing and gatesim on the final netlist. Only
-electrical stays open in signoff/pending: one tile output,
-g_tile[6] res_samples[26], carries 5.565 fF against 5 fF at SS, a net that
-the flow's repairs leave alone, since a tile pin drives it. No pin is over
-the slew limit. The project's flat timing across the
-hierarchy passes (setup +4.2 ps at SS, hold +5.4 ps at FF;
-runs/top-r17.rst, section 8).
+electrical stays open in signoff/pending: one pin, place23716/A, reads
+337.5 ps against the 320 ps slew limit at SS (TT and FF pass). No tile
+output is over its 5 fF. The project's flat timing across the hierarchy
+passes (setup +4.2 ps at SS, hold +6.5 ps at FF; runs/top-r20.rst).
 
 The RTL is frozen at commit f0dabfd. Its last change, the carry-save error
 sums, came from run top-r8. The routed tile is shown in
@@ -55,27 +53,27 @@ named layout.
 | Tile IR drop | 1.5% (tile share of 3%) | VDD 0.20%, VSS 0.27% | tile-r4-so1 |
 | Tile utilization | 58% | 58.9% (final, fill apart) | tile-r3, 3b016f1 |
 | Tile DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | tile-r4-so1 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, electrical open | top-r17-so1 on top-r17, bd59626 |
-| Top setup at SS | slack at least 0 | +7.6 ps signed off (+7.5 ps before the threshold-voltage ECO) | top-r17-so1 |
-| Top hold at FF | slack at least 0 | +5.4 ps signed off (+1.3 ps before the ECO) | top-r17-so1 |
-| Top port-register skew | 30 ps | 14.0, 11.0 and 10.3 ps at SS, TT and FF (limit 47.05 ps in sign-off) | top-r17-so1 |
-| Top clock-pin slew at TT | 60 ps | 52.2 ps, 0 of 7,096 pins over | top-r17-so1 |
-| Top IR drop | 1.5% (top share of 3%) | VDD 1.19%, VSS 1.16% | top-r17-so1 |
-| Top electrical limits | slew 320 ps, tile outputs 5 fF, a buffer at every port | 0 pins over 320 ps; 1 tile output at 5.565 fF at SS, 5.683 fF at FF (miss); every port buffered | top-r17-so1 |
-| Top routing, DRC, LVS | no open, short or class beyond a stock block's | pass (DRC on 176 of 880 windows) | top-r17-so1 |
-| Top global route | no overflow | 0 on every layer | top-r17, 760e94e |
-| Top detailed route | no violation | 0 after 7 passes, 35 min on 14 threads | top-r17, 760e94e |
-| Flat timing across the hierarchy | slack at least 0 | setup +4.2 ps at SS, hold +5.4 ps at FF, func and shift | `make flat-timing` on top-r17-so1 and tile-r4-so1 |
-| SLVT share | at most 28% of cells | 0.8% (1,855 of 220,451 cells, top and 16 tiles) | `make slvt-share` on top-r17 and tile-r4 |
-| Channels between tiles | at most 10 um | 8.208 um | top-r17 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, electrical open (one pin) | top-r20-so1 on top-r20, 467a7ed |
+| Top setup at SS | slack at least 0 | +7.2 ps signed off (-8.9 ps on the new route before the second threshold-voltage ECO) | top-r20-so1 |
+| Top hold at FF | slack at least 0 | +7.4 ps signed off (-1.2 ps before the second ECO) | top-r20-so1 |
+| Top port-register skew | 30 ps | 15.7, 12.0 and 10.0 ps at SS, TT and FF (limit 47.05 ps in sign-off) | top-r20-so1 |
+| Top clock-pin slew at TT | 60 ps | 54.2 ps, 0 of 7,096 pins over | top-r20-so1 |
+| Top IR drop | 1.5% (top share of 3%) | VDD 1.19%, VSS 1.16% | top-r20-so1 |
+| Top electrical limits | slew 320 ps, tile outputs 5 fF, a buffer at every port | 1 pin at 337.5 ps at SS (miss; 0 at TT and FF); 0 tile outputs over 5 fF; every port buffered | top-r20-so1 |
+| Top routing, DRC, LVS | no open, short or class beyond a stock block's | pass (DRC on 176 of 880 windows) | top-r20-so1 |
+| Top global route | no overflow | 0 on every layer, route stage and buffer ECO | top-r19, top-r20, 467a7ed |
+| Top detailed route | no violation | 0 after 7 passes, 46 min on 14 threads | top-r20, 467a7ed |
+| Flat timing across the hierarchy | slack at least 0 | setup +4.2 ps at SS, hold +6.5 ps at FF, func and shift | `make flat-timing` on top-r20-so1 and tile-r4-so1 |
+| SLVT share | at most 28% of cells | 0.8% (1,840 of 220,500 cells, top and 16 tiles) | `make slvt-share` on top-r20 and tile-r4 |
+| Channels between tiles | at most 10 um | 8.208 um | top-r20 |
 | Tile cells | 24,000 planned (cap 48,000) | 10,738 placed | tile-r3 |
-| Top cells, own logic | 20,000 planned (cap 40,000) | 31,220 buffers and ties aside (sign-off size); 48,545 in the final layout, fill and taps apart | top-r17-so1; top-r17 |
-| Whole design | about 404,000 cells | 220,451 logic cells, top and 16 tiles | `make slvt-share` on top-r17 and tile-r4 |
-| Die outline | reported for the limits | 394.416 x 213.84 um, 84,342 um2 (specification 9.1) | top-r17-so1 (die_area_um2) |
+| Top cells, own logic | 20,000 planned (cap 40,000) | 31,220 buffers and ties aside (sign-off size); 48,594 in the final layout, fill and taps apart | top-r20-so1; top-r20 |
+| Whole design | about 404,000 cells | 220,500 logic cells, top and 16 tiles | `make slvt-share` on top-r20 and tile-r4 |
+| Die outline | reported for the limits | 394.416 x 213.84 um, 84,342 um2 (specification 9.1) | top-r20-so1 (die_area_um2) |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.6% and 99.5% | `signoff --only coverage`, 9b1e2ed |
 | Mutants | 26 of 30, 14 of 20 in control | tile 30 and 18, top 30 and 18 | `signoff --only mutants`, tile 9b1e2ed, top f0dabfd |
-| Scan flush | every chain | tile 1 chain of 560 flops; top 20 chains on the final netlist, longest 1,150 | `make scan-flush-top` on top-r17 views |
-| Top scan chains | near 1,000 flops, at most 1,200 | 20 chains, longest 1,150, 0 broken, 0 mixing clocks | floorplan check of the final top-r17 layout |
+| Scan flush | every chain | tile 1 chain of 560 flops; top 20 chains on the final netlist, longest 1,150 | `make scan-flush-top` on top-r20 views |
+| Top scan chains | near 1,000 flops, at most 1,200 | 20 chains, longest 1,150, 0 broken, 0 mixing clocks | floorplan check of the final top-r20 layout |
 | Four-state reset | no control output unknown | pass | `make four-state`, efd6bf2 |
 
 The tile is far below its planned size because its coefficient ROM stores Booth
@@ -86,16 +84,20 @@ added to reach the planned size.
 
 Each miss stands in signoff/pending with its figure. The main ones are these:
 
-- electrical (sign-off run top-r17-so1): g_tile[6] res_samples[26] carries
-  5.565 fF at SS and 5.683 fF at FF against the view's 5 fF (1.04 fF of it
-  the tile pin's own capacitance, which both sign-off and OpenSTA count).
-  The flow's repairs leave a net that a tile pin drives as it is. The route
-  stage now buffers every tile output whose net reads over 4.0 fF on the
-  first route estimate (run top-r19). A buffer ECO on the routed top (14
-  tile outputs) left 265 detailed-route violations that did not fall over
-  24 passes, and was not added to the flow; tile views with the pin's
-  capacitance taken off the output limit counted it twice (run top-r18,
-  stopped at global route; runs/top-r17.rst, section 7).
+- electrical (sign-off run top-r20-so1): place23716/A reads 337.5 ps at
+  SS against 320 ps. The buffer ECO (flow/pyxis_tr/eco_buffer.tcl) buffers
+  every pin over 304 ps and every tile output over 4.5 fF after the first
+  threshold-voltage ECO, then routes the whole design again; that new route
+  put this pin over the limit, and the second threshold-voltage ECO could
+  not mend it. A second round of the buffer ECO needs another whole route
+  (46 minutes) and was not run. The route stage buffers every tile output
+  over 4.0 fF on the first route estimate (commit 3206e87), since repair
+  leaves nets that a tile pin drives alone (top-r17: g_tile[6]
+  res_samples[26] at 5.565 fF); those buffers join no port region, which
+  left g_tile[14] scan_out at 6.343 fF in top-r19 and is mended only by the
+  ECO, where buffers join the region at their spot. An incremental route
+  of a buffer ECO did not converge on the top (265 violations after 24
+  passes, runs/top-r17.rst, section 7), so the ECO routes everything.
 - The tile views carry on-chip variation and the input slew since run
   top-r16 (runs/top-r16.rst): write_timing_model drops every derate and
   times inputs at 0 ps of slew, which left the views' setup 17 to 41 ps
