@@ -104,8 +104,8 @@ session.
 - make flat-timing on sign-off's netlists and SPEF of top-r20-so1 and
   tile-r4-so1: setup +4.2 ps at SS and hold +6.5 ps at FF in func, hold
   +23.5 ps at SS in func and shift; out of the tiles +8.4 ps of hold at FF.
-  The func and shift sessions at SS and FF were read from the make log;
-  shift at FF was still running when this record was written.
+  All four sessions (func and shift, SS and FF) pass; shift hold at FF
+  +6.5 ps.
 - make slvt-share: 0.8% SLVT (1,840 of 220,500 cells, top and 16 tiles).
 - The top's floorplan check (scripts/check_floorplan_top.tcl on the final
   layout): every item passes, channels 8.208 um, 20 chains, longest 1,150
