@@ -22,11 +22,18 @@
 
 source flow/pyxis_tr/eco_session.tcl
 
-eco_open $build/11_eco_vt.odb
+# Two rounds run this stage (ECO_BUFFER_INPUT, ECO_BUFFER_OUTPUT and
+# ECO_BUFFER_TAG for its reports): 11_eco_vt to 12_eco_route, and
+# 13_eco_vt to 14_eco_route.
+set eco_input  [expr {[info exists ::env(ECO_BUFFER_INPUT)] ? $::env(ECO_BUFFER_INPUT) : "11_eco_vt"}]
+set eco_output [expr {[info exists ::env(ECO_BUFFER_OUTPUT)] ? $::env(ECO_BUFFER_OUTPUT) : "12_eco_route"}]
+set eco_tag    [expr {[info exists ::env(ECO_BUFFER_TAG)] ? $::env(ECO_BUFFER_TAG) : "eco_buffer"}]
+
+eco_open $build/$eco_input.odb
 set block  [ord::get_db_block]
 set units  [$block getDbUnitsPerMicron]
 set masters [eco_masters]
-extract_routed eco_buffer_before
+extract_routed ${eco_tag}_before
 
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before  [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -56,7 +63,7 @@ proc violators {report} {
 }
 
 set targets {}
-set listing [open [report_file eco_buffer_targets.rpt] w]
+set listing [open [report_file ${eco_tag}_targets.rpt] w]
 
 # Tile outputs near the load limit
 foreach pin [get_pins -quiet g_tile*.u_tile/* -filter "direction == output"] {
@@ -77,7 +84,7 @@ foreach pin [get_pins -quiet g_tile*.u_tile/* -filter "direction == output"] {
 set slew_limit [expr {$eco_slew_limit * (1.0 - $eco_slew_margin / 100.0)}]
 set_max_transition $slew_limit [current_design]
 # The report goes to a file: report_check_types returns nothing.
-set checks [report_file eco_buffer_checks.rpt]
+set checks [report_file ${eco_tag}_checks.rpt]
 report_check_types -max_slew -max_capacitance -violators > $checks
 set handle [open $checks]
 set report [read $handle]
@@ -113,7 +120,7 @@ foreach entry $entries {
   }
 }
 close $listing
-puts "eco_buffer: [dict size $targets] nets to buffer, see [report_file eco_buffer_targets.rpt]"
+puts "eco_buffer: [dict size $targets] nets to buffer, see [report_file ${eco_tag}_targets.rpt]"
 
 # ============================================================================
 # Buffers
@@ -199,7 +206,7 @@ foreach {name origin} $targets {
     set y [expr {($y + $sy / [llength $loads]) / 2.0}]
   }
   insert_buffer -buffer_cell $port_buffer -net [get_nets $name] -location [list $x $y] \
-    -buffer_name eco_buffer_$index -net_name eco_buffer_net_$index
+    -buffer_name ${eco_tag}_$index -net_name ${eco_tag}_net_$index
   # The new buffer drives the net, and its driver the new one. A buffer
   # whose spot lies in a port region joins it, or legalization takes it out
   # of the region: g_tile[14] scan_out's buffer went 19 um west of its pin
@@ -251,14 +258,14 @@ if {$index > 0} {
   pin_access
   global_route \
     -congestion_iterations  $congestion_iterations \
-    -congestion_report_file [report_file congestion_eco_buffer.rpt] \
+    -congestion_report_file [report_file congestion_${eco_tag}.rpt] \
     -allow_congestion
   estimate_parasitics -global_routing
 } else {
   puts "eco_buffer: nothing to buffer, the route stands"
 }
 
-set metrics [report_file eco_buffer_metrics.txt]
+set metrics [report_file ${eco_tag}_metrics.txt]
 set handle  [open $metrics w]
 puts $handle [format "setup_wns_before_ps   %.1f" $setup_before]
 puts $handle [format "hold_wns_before_ps    %.1f" $hold_before]
@@ -268,4 +275,4 @@ puts $handle [format "hold_wns_groute_ps    %.1f" [sta::time_sta_ui [sta::worst_
 close $handle
 puts [exec cat $metrics]
 
-save_stage $build/12_eco_route.odb
+save_stage $build/$eco_output.odb

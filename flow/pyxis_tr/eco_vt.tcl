@@ -8,9 +8,7 @@
 # misses get faster cells (RVT to LVT, LVT to SLVT) where the hold slack
 # allows; hold misses get slower ones (SLVT to LVT, LVT to RVT) where the
 # setup slack allows. A swap that leaves a pin of its cell with a new miss
-# of the other kind is undone. The incremental ECOs that move cells
-# (eco_clock.tcl, eco.tcl) need a detailed reroute that has not yet
-# converged on the top.
+# of the other kind is undone.
 
 source flow/pyxis_tr/eco_session.tcl
 

@@ -68,19 +68,16 @@ $(TOP_STAMPS)/clock.md5:        $(TOP_TILE) flow/pyxis_tr/report_clock.tcl $(TOP
 $(TOP_STAMPS)/9_groute.md5:     $(TOP_TILE) flow/pyxis_tr/global_route.tcl $(TOP_SESSION) $(TOP_SDC) \
                                 $(TOP)/settings/GlobalRoute.tcl
 $(TOP_STAMPS)/10_routed.md5:    flow/pyxis_tr/detail_route.tcl $(TOP_SESSION) $(TOP)/settings/DetailRoute.tcl
-$(TOP_STAMPS)/11_eco_clock.md5: $(TOP_TILE) flow/pyxis_tr/eco_clock.tcl flow/pyxis_tr/eco_session.tcl \
-                                flow/pyxis_tr/clock_split.tcl $(TOP_SESSION) \
-                                $(TOP_SDC) $(TOP)/settings/ECO.tcl
-$(TOP_STAMPS)/11_eco.md5:       $(TOP_TILE) flow/pyxis_tr/eco.tcl flow/pyxis_tr/eco_session.tcl flow/pyxis_tr/clock_split.tcl \
-                                $(TOP_SESSION) $(TOP_SDC) \
-                                $(TOP)/settings/ECO.tcl
 $(TOP_STAMPS)/11_eco_vt.md5:    $(TOP_TILE) flow/pyxis_tr/eco_vt.tcl flow/pyxis_tr/eco_vt_apply.tcl flow/pyxis_tr/eco_session.tcl flow/pyxis_tr/clock_split.tcl \
                                 $(TOP_SESSION) $(TOP_SDC) $(TOP)/settings/ECO.tcl
-$(TOP_STAMPS)/12_eco_route.md5: $(TOP_TILE) flow/pyxis_tr/eco_buffer.tcl flow/pyxis_tr/eco_session.tcl flow/pyxis_tr/clock_split.tcl \
-                                $(TOP_SESSION) $(TOP_SDC) $(TOP)/settings/ECO.tcl
-$(TOP_STAMPS)/12_eco_buffer.md5: flow/pyxis_tr/detail_route.tcl $(TOP_SESSION) $(TOP)/settings/DetailRoute.tcl
-$(TOP_STAMPS)/13_eco_vt.md5:    $(TOP_TILE) flow/pyxis_tr/eco_vt.tcl flow/pyxis_tr/eco_vt_apply.tcl flow/pyxis_tr/eco_session.tcl flow/pyxis_tr/clock_split.tcl \
-                                $(TOP_SESSION) $(TOP_SDC) $(TOP)/settings/ECO.tcl
+ECO_BUFFER_INPUTS := $(TOP_TILE) flow/pyxis_tr/eco_buffer.tcl flow/pyxis_tr/eco_session.tcl flow/pyxis_tr/clock_split.tcl \
+                     $(TOP_SESSION) $(TOP_SDC) $(TOP)/settings/ECO.tcl
+ECO_ROUTE_INPUTS  := flow/pyxis_tr/eco_route.tcl flow/pyxis_tr/detail_route.tcl $(TOP_SESSION) $(TOP)/settings/ECO.tcl
+ECO_VT_INPUTS     := $(TOP_TILE) flow/pyxis_tr/eco_vt.tcl flow/pyxis_tr/eco_vt_apply.tcl flow/pyxis_tr/eco_session.tcl \
+                     flow/pyxis_tr/clock_split.tcl $(TOP_SESSION) $(TOP_SDC) $(TOP)/settings/ECO.tcl
+$(TOP_STAMPS)/12_eco_route.md5 $(TOP_STAMPS)/14_eco_route.md5:   $(ECO_BUFFER_INPUTS)
+$(TOP_STAMPS)/12_eco_buffer.md5 $(TOP_STAMPS)/14_eco_buffer.md5: $(ECO_ROUTE_INPUTS)
+$(TOP_STAMPS)/13_eco_vt.md5 $(TOP_STAMPS)/15_eco_vt.md5:         $(ECO_VT_INPUTS)
 $(TOP_STAMPS)/final.md5:        flow/pyxis_tr/finish.tcl $(TOP_SESSION) $(TOP)/settings/Finish.tcl
 $(TOP_STAMPS)/stream.md5:       flow/gds.py $(TOP)/tile/pyxis_tile.lef $(TILE)/final.gds
 $(TOP_STAMPS)/views.md5:        $(TOP_TILE) flow/pyxis_tr/views.tcl $(TOP_SESSION) $(TOP_SDC) constraints/pyxis_tr/views.sdc \
@@ -133,41 +130,37 @@ $(TOP)/10_routed.odb: $(TOP)/9_groute.odb $(TOP_STAMPS)/10_routed.md5
 	$(call run_openroad,pyxis_tr,10_routed,flow/pyxis_tr/detail_route.tcl)
 
 # Clock-pin slew first, then setup and hold on the layout with its new leaves
-$(TOP)/11_eco_clock.odb: $(TOP)/10_routed.odb $(TOP_STAMPS)/11_eco_clock.md5
-	$(call run_openroad,pyxis_tr,11_eco_clock,flow/pyxis_tr/eco_clock.tcl)
-	$(call no_unmatched,pyxis_tr,11_eco_clock)
-
-$(TOP)/11_eco.odb: $(TOP)/11_eco_clock.odb $(TOP_STAMPS)/11_eco.md5
-	$(call run_openroad,pyxis_tr,11_eco,flow/pyxis_tr/eco.tcl)
-	$(call no_unmatched,pyxis_tr,11_eco)
-
 # Threshold-voltage swaps, which keep every wire
 $(TOP)/11_eco_vt.odb: $(TOP)/10_routed.odb $(TOP_STAMPS)/11_eco_vt.md5
 	$(call run_openroad,pyxis_tr,11_eco_vt,flow/pyxis_tr/eco_vt.tcl)
 	$(call no_unmatched,pyxis_tr,11_eco_vt)
 	$(call run_openroad,pyxis_tr,11_eco_vt_apply,flow/pyxis_tr/eco_vt_apply.tcl)
 
-# Buffers at the last electrical misses, a new route of the whole design,
-# and the threshold-voltage swaps again on that route
-$(TOP)/12_eco_route.odb: $(TOP)/11_eco_vt.odb $(TOP_STAMPS)/12_eco_route.md5
-	$(call run_openroad,pyxis_tr,12_eco_route,flow/pyxis_tr/eco_buffer.tcl)
-	$(call no_unmatched,pyxis_tr,12_eco_route)
+# Buffers at the last electrical misses, their route, and the
+# threshold-voltage swaps again on that route, in two rounds: a pin that the
+# first round's route puts near a limit (place23716/A at 337.5 ps in
+# top-r20) gets its buffer in the second. A round that finds nothing to
+# buffer hands its input on.
+# $(call eco_round,INPUT,ROUTE,BUFFERED,VT,TAG)
+define eco_round
+$(TOP)/$(2).odb: $(TOP)/$(1).odb $(TOP_STAMPS)/$(2).md5
+	$$(call run_openroad,pyxis_tr,$(2),flow/pyxis_tr/eco_buffer.tcl,ECO_BUFFER_INPUT=$(1) ECO_BUFFER_OUTPUT=$(2) ECO_BUFFER_TAG=eco_buffer$(5))
+	$$(call no_unmatched,pyxis_tr,$(2))
 
-$(TOP)/12_eco_buffer.odb: $(TOP)/12_eco_route.odb $(TOP_STAMPS)/12_eco_buffer.md5
-	$(call run_openroad,pyxis_tr,12_eco_buffer,flow/pyxis_tr/detail_route.tcl,ROUTE_INPUT=12_eco_route ROUTE_OUTPUT=12_eco_buffer ROUTE_TAG=eco_route)
+$(TOP)/$(3).odb: $(TOP)/$(2).odb $(TOP_STAMPS)/$(3).md5
+	$$(call run_openroad,pyxis_tr,$(3),flow/pyxis_tr/eco_route.tcl,ROUTE_INPUT=$(2) ROUTE_OUTPUT=$(3) ROUTE_TAG=eco_route$(5))
 
-$(TOP)/13_eco_vt.odb: $(TOP)/12_eco_buffer.odb $(TOP_STAMPS)/13_eco_vt.md5
-	$(call run_openroad,pyxis_tr,13_eco_vt,flow/pyxis_tr/eco_vt.tcl,ECO_VT_INPUT=12_eco_buffer ECO_VT_TAG=eco_vt2)
-	$(call no_unmatched,pyxis_tr,13_eco_vt)
-	$(call run_openroad,pyxis_tr,13_eco_vt_apply,flow/pyxis_tr/eco_vt_apply.tcl,ECO_VT_INPUT=12_eco_buffer ECO_VT_TAG=eco_vt2 ECO_VT_OUTPUT=13_eco_vt)
+$(TOP)/$(4).odb: $(TOP)/$(3).odb $(TOP_STAMPS)/$(4).md5
+	$$(call run_openroad,pyxis_tr,$(4),flow/pyxis_tr/eco_vt.tcl,ECO_VT_INPUT=$(3) ECO_VT_TAG=eco_vt$(5))
+	$$(call no_unmatched,pyxis_tr,$(4))
+	$$(call run_openroad,pyxis_tr,$(4)_apply,flow/pyxis_tr/eco_vt_apply.tcl,ECO_VT_INPUT=$(3) ECO_VT_TAG=eco_vt$(5) ECO_VT_OUTPUT=$(4))
+endef
 
-# The finish reads the second threshold-voltage ECO, which keeps every
-# wire. The clock and timing ECOs (11_eco_clock, 11_eco) stand out of the
-# chain: on top-r13's clean route the clock ECO's detailed route of 21
-# rerouted nets met 738,336 violations at 30% of its first pass, and after
-# the fix of commit 62ca8b0 its reroute has not yet converged on the top
-# (make build/pyxis_tr/11_eco.odb runs them).
-TOP_FINISH_INPUT := 13_eco_vt
+$(eval $(call eco_round,11_eco_vt,12_eco_route,12_eco_buffer,13_eco_vt,))
+$(eval $(call eco_round,13_eco_vt,14_eco_route,14_eco_buffer,15_eco_vt,2))
+
+# The finish reads the last threshold-voltage ECO, which keeps every wire.
+TOP_FINISH_INPUT := 15_eco_vt
 
 $(TOP)/final.odb: $(TOP)/$(TOP_FINISH_INPUT).odb $(TOP_STAMPS)/final.md5
 	$(call run_openroad,pyxis_tr,final,flow/pyxis_tr/finish.tcl,FINISH_INPUT=$(TOP_FINISH_INPUT))

@@ -312,7 +312,6 @@ set eco_corners           {SS TT FF}
 set eco_slew_limit        320.0
 set eco_slew_margin       5
 set eco_tile_output_load  4.5
-set eco_clock_slew_target 55.0
 
 # ============================================================================
 # Finish
