@@ -22,17 +22,14 @@
 
 source flow/pyxis_tr/eco_session.tcl
 
-# Two rounds run this stage (ECO_BUFFER_INPUT, ECO_BUFFER_OUTPUT and
-# ECO_BUFFER_TAG for its reports): 11_eco_vt to 12_eco_route, and
-# 13_eco_vt to 14_eco_route.
+# Two rounds run this stage (ECO_BUFFER_INPUT, and ECO_BUFFER_TAG for its
+# reports): on 11_eco_vt and on 13_eco_vt.
 set eco_input  [expr {[info exists ::env(ECO_BUFFER_INPUT)] ? $::env(ECO_BUFFER_INPUT) : "11_eco_vt"}]
-set eco_output [expr {[info exists ::env(ECO_BUFFER_OUTPUT)] ? $::env(ECO_BUFFER_OUTPUT) : "12_eco_route"}]
 set eco_tag    [expr {[info exists ::env(ECO_BUFFER_TAG)] ? $::env(ECO_BUFFER_TAG) : "eco_buffer"}]
 
 eco_open $build/$eco_input.odb
 set block  [ord::get_db_block]
 set units  [$block getDbUnitsPerMicron]
-set masters [eco_masters]
 extract_routed ${eco_tag}_before
 
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -122,157 +119,19 @@ foreach entry $entries {
 close $listing
 puts "eco_buffer: [dict size $targets] nets to buffer, see [report_file ${eco_tag}_targets.rpt]"
 
-# ============================================================================
-# Buffers
-# ============================================================================
-
-# A net that a tile pin drives gets its buffer 1.5 um outside the tile's
-# edge; any other net at the middle between its driver and its loads.
-proc pin_centre {iterm} {
-  global units
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
-               [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
-}
-
-# The group whose region holds the spot (x, y) takes the cell
-proc join_region_at {inst x y} {
-  global block units
-  foreach group [$block getGroups] {
-    set region [$group getRegion]
-    if {$region eq "NULL"} {
-      continue
-    }
-    foreach box [$region getBoundaries] {
-      if {$x * $units >= [$box xMin] && $x * $units <= [$box xMax]
-          && $y * $units >= [$box yMin] && $y * $units <= [$box yMax]} {
-        $group addInst $inst
-        return [$group getName]
-      }
-    }
-  }
-  return ""
-}
-
-# insert_buffer -location legalizes at once, and only a placement command
-# builds the legalizer's grid (SIGFPE in dpl::Opendp::pointOffMacro
-# without it, run top-r19); check_placement builds it and moves nothing.
-check_placement
-set index 0
+# The apply session reads the nets in this order. Extraction rewrites the
+# session's wires, so the buffers go in from the routed checkpoint in a
+# session of its own (eco_buffer_apply.tcl).
+set handle [open [report_file ${eco_tag}_nets.txt] w]
 foreach {name origin} $targets {
-  set db_net [$block findNet $name]
-  if {$db_net eq "NULL"} {
-    error "eco_buffer: no net $name in the layout"
-  }
-  set driver {}
-  set loads  {}
-  foreach iterm [$db_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lappend loads $iterm
-    }
-  }
-  foreach bterm [$db_net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT" && $driver eq ""} {
-      set driver $bterm
-    } else {
-      lappend loads $bterm
-    }
-  }
-  if {$driver eq "" || [llength $loads] == 0} {
-    error "eco_buffer: $name has no driving cell or no load"
-  }
-  lassign [pin_centre $driver] x y
-  set inst [expr {[string match *dbITerm* $driver] ? [$driver getInst] : "NULL"}]
-  if {$inst ne "NULL" && [[$inst getMaster] getType] eq "BLOCK"} {
-    set tile [$inst getBBox]
-    if {$y >= [$tile yMax] / double($units) - 0.5} {
-      set y [expr {$y + 1.5}]
-    } elseif {$y <= [$tile yMin] / double($units) + 0.5} {
-      set y [expr {$y - 1.5}]
-    } else {
-      error "eco_buffer: the driver of $name is on no north or south edge of its tile"
-    }
-  } else {
-    set sx 0.0
-    set sy 0.0
-    foreach load $loads {
-      lassign [pin_centre $load] lx ly
-      set sx [expr {$sx + $lx}]
-      set sy [expr {$sy + $ly}]
-    }
-    set x [expr {($x + $sx / [llength $loads]) / 2.0}]
-    set y [expr {($y + $sy / [llength $loads]) / 2.0}]
-  }
-  insert_buffer -buffer_cell $port_buffer -net [get_nets $name] -location [list $x $y] \
-    -buffer_name ${eco_tag}_$index -net_name ${eco_tag}_net_$index
-  # The new buffer drives the net, and its driver the new one. A buffer
-  # whose spot lies in a port region joins it, or legalization takes it out
-  # of the region: g_tile[14] scan_out's buffer went 19 um west of its pin
-  # in a first run.
-  set buffer {}
-  foreach iterm [$db_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set buffer [$iterm getInst]
-    }
-  }
-  if {$buffer eq "" || [[$buffer getMaster] getName] ne $port_buffer} {
-    error "eco_buffer: no new buffer drives $name"
-  }
-  set joined [join_region_at $buffer $x $y]
-  puts [format "eco_buffer: %s on %s (%s) at (%.2f, %.2f) um%s" [$buffer getName] $name $origin $x $y \
-    [expr {$joined eq "" ? "" : ", in $joined"}]]
-  incr index
+  puts $handle [list $name $origin]
 }
+close $handle
 
-# ============================================================================
-# Legalization and a new route
-# ============================================================================
-
-# The port regions take no new cell: joining them again would pull in the
-# scan-input cells that the route stage took out.
-if {$index > 0} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement -max_displacement $legal_displacement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "eco_buffer: $index buffers, $destroyed nets lose their wires"
-  pin_access
-  global_route \
-    -congestion_iterations  $congestion_iterations \
-    -congestion_report_file [report_file congestion_${eco_tag}.rpt] \
-    -allow_congestion
-  estimate_parasitics -global_routing
-} else {
-  puts "eco_buffer: nothing to buffer, the route stands"
-}
-
-set metrics [report_file ${eco_tag}_metrics.txt]
+set metrics [report_file ${eco_tag}_before.txt]
 set handle  [open $metrics w]
 puts $handle [format "setup_wns_before_ps   %.1f" $setup_before]
 puts $handle [format "hold_wns_before_ps    %.1f" $hold_before]
-puts $handle [format "buffers               %d"   $index]
-puts $handle [format "setup_wns_groute_ps   %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $handle [format "hold_wns_groute_ps    %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $handle [format "targets               %d"   [dict size $targets]]
 close $handle
 puts [exec cat $metrics]
-
-save_stage $build/$eco_output.odb

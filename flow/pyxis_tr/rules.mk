@@ -70,7 +70,7 @@ $(TOP_STAMPS)/9_groute.md5:     $(TOP_TILE) flow/pyxis_tr/global_route.tcl $(TOP
 $(TOP_STAMPS)/10_routed.md5:    flow/pyxis_tr/detail_route.tcl $(TOP_SESSION) $(TOP)/settings/DetailRoute.tcl
 $(TOP_STAMPS)/11_eco_vt.md5:    $(TOP_TILE) flow/pyxis_tr/eco_vt.tcl flow/pyxis_tr/eco_vt_apply.tcl flow/pyxis_tr/eco_session.tcl flow/pyxis_tr/clock_split.tcl \
                                 $(TOP_SESSION) $(TOP_SDC) $(TOP)/settings/ECO.tcl
-ECO_BUFFER_INPUTS := $(TOP_TILE) flow/pyxis_tr/eco_buffer.tcl flow/pyxis_tr/eco_session.tcl flow/pyxis_tr/clock_split.tcl \
+ECO_BUFFER_INPUTS := $(TOP_TILE) flow/pyxis_tr/eco_buffer.tcl flow/pyxis_tr/eco_buffer_apply.tcl flow/pyxis_tr/eco_session.tcl flow/pyxis_tr/clock_split.tcl \
                      $(TOP_SESSION) $(TOP_SDC) $(TOP)/settings/ECO.tcl
 ECO_ROUTE_INPUTS  := flow/pyxis_tr/eco_route.tcl flow/pyxis_tr/detail_route.tcl $(TOP_SESSION) $(TOP)/settings/ECO.tcl
 ECO_VT_INPUTS     := $(TOP_TILE) flow/pyxis_tr/eco_vt.tcl flow/pyxis_tr/eco_vt_apply.tcl flow/pyxis_tr/eco_session.tcl \
@@ -144,8 +144,9 @@ $(TOP)/11_eco_vt.odb: $(TOP)/10_routed.odb $(TOP_STAMPS)/11_eco_vt.md5
 # $(call eco_round,INPUT,ROUTE,BUFFERED,VT,TAG)
 define eco_round
 $(TOP)/$(2).odb: $(TOP)/$(1).odb $(TOP_STAMPS)/$(2).md5
-	$$(call run_openroad,pyxis_tr,$(2),flow/pyxis_tr/eco_buffer.tcl,ECO_BUFFER_INPUT=$(1) ECO_BUFFER_OUTPUT=$(2) ECO_BUFFER_TAG=eco_buffer$(5))
+	$$(call run_openroad,pyxis_tr,$(2),flow/pyxis_tr/eco_buffer.tcl,ECO_BUFFER_INPUT=$(1) ECO_BUFFER_TAG=eco_buffer$(5))
 	$$(call no_unmatched,pyxis_tr,$(2))
+	$$(call run_openroad,pyxis_tr,$(2)_apply,flow/pyxis_tr/eco_buffer_apply.tcl,ECO_BUFFER_INPUT=$(1) ECO_BUFFER_OUTPUT=$(2) ECO_BUFFER_TAG=eco_buffer$(5))
 
 $(TOP)/$(3).odb: $(TOP)/$(2).odb $(TOP_STAMPS)/$(3).md5
 	$$(call run_openroad,pyxis_tr,$(3),flow/pyxis_tr/eco_route.tcl,ROUTE_INPUT=$(2) ROUTE_OUTPUT=$(3) ROUTE_TAG=eco_route$(5))
