@@ -73,6 +73,11 @@ set tag [vt_tag $flop_vt]
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$tag H -locell TIELOx1_ASAP7_75t_$tag L
 insbuf -buf BUFx2_ASAP7_75t_$tag A Y
 
+# insbuf numbers its buffers in an order that follows memory addresses, so
+# each run gave another netlist and another placement (runs/tile-repeat.rst).
+# Naming them after the nets they drive makes the netlist repeat.
+autoname {c:$auto$insbuf*}
+
 # ============================================================================
 # Reports and netlist
 # ============================================================================
