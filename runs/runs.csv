@@ -67,3 +67,8 @@ top-r20-eco-route,467a7ed,pyxis_tr,buffer ECO (15 buffers) and a new global rout
 top-r20-route,467a7ed,pyxis_tr,detailed route of the whole design again 0 violations after 7 passes (2755 s; 14 threads),-,-,-,0,0,-,-,-,-
 top-r20-eco,467a7ed,pyxis_tr,second threshold-voltage ECO (12 swaps; 1 pin report left),7.2,0.0,2.5,0,0,6783.3,48594,-,-
 top-r20-so1,467a7ed,pyxis_tr,signed-off figures (signoff run top-r20-so1; SIGNOFF OPEN on one pin at 337.5 ps at SS),7.2,0.0,7.4,0,0,6783.3,48596,0.8,-
+tile-repeat,1f20bc1,pyxis_tile,final (make tile in a fresh clone at 8 threads; route estimate +10.1 ps; signoff run without --record fails only record against tile-r4's +4.2 ps),24.4,0.0,14.0,0,0,1452.8,10730,0.0,-
+tile-repeat-t8,1f20bc1,pyxis_tile,global route of tile-r4's synthesized netlist on the present machine (8 threads; checkpoints 2 to 9 equal to tile-r4's),1.3,0.0,7.5,0,-,-,-,-,-
+tile-repeat-t4,1f20bc1,pyxis_tile,global route from tile-r4's scan checkpoint with thread_count 4 in a scratch copy (checkpoints 5 to 9 equal to tile-r4's),1.3,0.0,7.5,0,-,-,-,-,-
+tile-repeat-t1,1f20bc1,pyxis_tile,global route from tile-r4's scan checkpoint with thread_count 1 in a scratch copy (checkpoints 5 to 9 equal to tile-r4's),1.3,0.0,7.5,0,-,-,-,-,-
+tile-repeat-route,1f20bc1,pyxis_tile,detailed route and finish of tile-r4's global route (8 threads; 331 s; routed database and DEF equal to tile-r4's),-,-,-,0,0,-,-,-,-
