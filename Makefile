@@ -465,3 +465,4 @@ full-top-signoff:
 include model/murphi/rules.mk
 include scripts/scan.mk
 include scripts/checks.mk
+include scripts/handoff.mk
