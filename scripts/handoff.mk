@@ -204,3 +204,40 @@ handoff-check:
 	failed=$$(grep -c '^FAIL' $$results || true); \
 	echo "handoff-check: $$passed passed, $$failed failed in $$((SECONDS - start)) s"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+HANDOFF_CASES := $(HANDOFF_WORK)/cases
+
+# Each case damages a linked copy of the folder and runs only the sessions
+# that must see the damage. The case fails unless the check fails with
+# every item listed.
+# $(call handoff_bad,CASE,SESSIONS,STREAMS,EXPECTED_ITEMS)
+define handoff_bad
+	@tests/cases/handoff_damage.sh $(HANDOFF) $(HANDOFF_CASES)/$(1) $(1)
+	@if $(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$(HANDOFF_CASES)/$(1) \
+	    HANDOFF_CHECK_WORK=$(HANDOFF_CASES)/$(1)_check HANDOFF_SESSIONS="$(2)" HANDOFF_STREAMS="$(3)" \
+	    > $(HANDOFF_CASES)/$(1).txt 2>&1; then \
+	  cat $(HANDOFF_CASES)/$(1).txt; echo "FAIL handoff-check-bad: the $(1) case passed"; exit 1; fi
+	@for item in $(4); do \
+	  grep -q "^FAIL $$item[: ]" $(HANDOFF_CASES)/$(1).txt \
+	    || { cat $(HANDOFF_CASES)/$(1).txt; echo "FAIL handoff-check-bad: the $(1) case did not fail $$item"; exit 1; }; \
+	done
+	@grep '^FAIL' $(HANDOFF_CASES)/$(1).txt
+	@echo "PASS handoff-check-bad: the $(1) case fails as expected"
+endef
+
+# A tile view missing, a constraint on a port that the top does not have,
+# the result outputs left without output delays, a pin renamed in the
+# tile's abstract and Liberty view, the tile's stream in place of the top's,
+# and a cell of the netlist without its VDD pin.
+handoff-check-bad:
+	@mkdir -p $(HANDOFF_CASES)
+	$(call handoff_bad,missing,pyxis_tr/func/ss,,pyxis_tr/func/ss/inputs manifest)
+	$(call handoff_bad,port,pyxis_tr/func/ss,,pyxis_tr/func/ss/sdc manifest)
+	$(call handoff_bad,unconstrained,pyxis_tile/func/ss,,pyxis_tile/func/ss/constraints pyxis_tile/func/ss/port/res_/setup manifest)
+	$(call handoff_bad,pins,pyxis_tile/func/ss,,pyxis_tile/func/ss/lef pyxis_tile/func/ss/liberty manifest)
+	$(call handoff_bad,stream,,pyxis_tr,pyxis_tr/gds/top manifest)
+	$(call handoff_bad,supplies,,,pyxis_tile/netlist/supplies manifest)

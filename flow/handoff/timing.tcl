@@ -187,9 +187,21 @@ proc arrival_figures {pins} {
     [expr {$high - $low}] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
 }
 
+# OpenSTA counts a tile's timing model among the registers, since its arcs
+# leave the clock pin. Tiles are given apart below.
+proc own_registers {pins} {
+  set own {}
+  foreach pin $pins {
+    if {[[[$pin instance] cell] name] ne "pyxis_tile"} {
+      lappend own $pin
+    }
+  }
+  return $own
+}
+
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set figures_text [arrival_figures [all_registers -clock $clock -clock_pins]]
+  set figures_text [arrival_figures [own_registers [all_registers -clock $clock -clock_pins]]]
   if {$figures_text ne {}} {
     puts $handle [format "clock %-10s %-13s %s" $name registers $figures_text]
   }
@@ -200,7 +212,7 @@ foreach clock [all_clocks] {
 # outputs, so their clock pins are looked up by name.
 set register_clock_pins [dict create]
 foreach clock [all_clocks] {
-  foreach pin [all_registers -clock $clock -clock_pins] {
+  foreach pin [own_registers [all_registers -clock $clock -clock_pins]] {
     dict set register_clock_pins [get_full_name $pin] [get_name $clock]
   }
 }
