@@ -162,7 +162,8 @@ LEVEL=$$level MODE=$$mode CORNER=$$(echo $$corner | tr a-z A-Z) HANDOFF_THREADS=
   CHECK_WORK=$(HANDOFF_CHECK_WORK)/$$level \
   timeout $(HANDOFF_CHECK_LIMIT) $(HANDOFF_OPENROAD) flow/handoff/check.tcl > $$log 2>&1 || status=1; \
 grep -E '^(PASS|FAIL)' $$log || true; \
-if grep "$(UNMATCHED)" $$log; then echo "FAIL $(1)/sdc: constraints name objects that are not there"; status=1; fi; \
+if grep "$(UNMATCHED)" $$log; then echo "FAIL $(1)/sdc: constraints name objects that are not there"; status=1; \
+else echo "PASS $(1)/sdc: every object named is there"; fi; \
 if ! grep -q '^CHECK' $$log; then \
   grep -m 1 -E '^Error|Signal' $$log || true; \
   echo "FAIL $(1)/run: openroad stopped, see $$log"; status=1; \
@@ -237,7 +238,7 @@ handoff-check-bad:
 	@mkdir -p $(HANDOFF_CASES)
 	$(call handoff_bad,missing,pyxis_tr/func/ss,,pyxis_tr/func/ss/inputs manifest)
 	$(call handoff_bad,port,pyxis_tr/func/ss,,pyxis_tr/func/ss/sdc manifest)
-	$(call handoff_bad,unconstrained,pyxis_tile/func/ss,,pyxis_tile/func/ss/constraints pyxis_tile/func/ss/port/res_/setup manifest)
+	$(call handoff_bad,unconstrained,pyxis_tile/func/ss,,pyxis_tile/func/ss/constraints pyxis_tile/func/ss/port/res_/hold manifest)
 	$(call handoff_bad,pins,pyxis_tile/func/ss,,pyxis_tile/func/ss/lef pyxis_tile/func/ss/liberty manifest)
 	$(call handoff_bad,stream,,pyxis_tr,pyxis_tr/gds/top manifest)
 	$(call handoff_bad,supplies,,,pyxis_tile/netlist/supplies manifest)

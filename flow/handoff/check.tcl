@@ -199,6 +199,21 @@ dict for {group entry} [dict get $port_groups $level] {
 # ============================================================================
 
 # Both must carry exactly the signal ports of the netlist.
+proc differences {names reference} {
+  set odd {}
+  foreach name $names {
+    if {$name ni $reference} {
+      lappend odd +$name
+    }
+  }
+  foreach name $reference {
+    if {$name ni $names} {
+      lappend odd -$name
+    }
+  }
+  return [expr {[llength $odd] ? ", differing [lrange $odd 0 3]" : ""}]
+}
+
 set netlist_ports {}
 foreach port [get_ports *] {
   lappend netlist_ports [get_full_name $port]
@@ -223,7 +238,7 @@ foreach term [$master getMTerms] {
 }
 set lef_ports [lsort $lef_ports]
 report_item [expr {$lef_ports eq $netlist_ports && [llength $supplies] >= 2}] lef \
-  "[llength $lef_ports] signal pins against [llength $netlist_ports] netlist ports, supplies [lsort $supplies], [format %.3f [expr {[$master getWidth] / 1000.0}]] x [format %.3f [expr {[$master getHeight] / 1000.0}]] um"
+  "[llength $lef_ports] signal pins against [llength $netlist_ports] netlist ports[differences $lef_ports $netlist_ports], supplies [lsort $supplies], [format %.3f [expr {[$master getWidth] / 1000.0}]] x [format %.3f [expr {[$master getHeight] / 1000.0}]] um"
 
 if {[catch {read_liberty $liberty} message]} {
   stop liberty "$liberty: $message"
@@ -258,7 +273,7 @@ foreach name [lsort $liberty_ports] {
   }
 }
 report_item [expr {$liberty_signals eq $netlist_ports && [lsort $liberty_supplies] eq [lsort $supplies]}] liberty \
-  "[llength $liberty_signals] signal pins against [llength $netlist_ports] netlist ports, supplies $liberty_supplies"
+  "[llength $liberty_signals] signal pins against [llength $netlist_ports] netlist ports[differences $liberty_signals $netlist_ports], supplies $liberty_supplies"
 
 # ============================================================================
 # Verdict

@@ -160,6 +160,7 @@ and the floorplan and scan check of the placed tile. It ends with a line
 | `make signoff` | both levels to GDS, the `signoff` command at both levels, and the project's own checks with their failing cases |
 | `make scan-flush four-state` | scan flush of every chain on the final netlists, four-state reset simulation |
 | `make final-checks` | flat timing across the hierarchy, SLVT share, final utilization and channels |
+| `make handoff` | the hand-off folder build/handoff from the final databases of both levels (GDS, LEF, netlists with and without supply pins, Liberty, SPEF, stand-alone SDC and timing at SS, TT and FF, manifest; `HANDOFF_RUN` names the run), then `make handoff-check`, which reads it back in fresh OpenROAD sessions; `make handoff-check-bad` shows that check failing |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 | `make ci` | the landing checks |
 
