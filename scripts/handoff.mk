@@ -163,7 +163,7 @@ LEVEL=$$level MODE=$$mode CORNER=$$(echo $$corner | tr a-z A-Z) HANDOFF_THREADS=
   timeout $(HANDOFF_CHECK_LIMIT) $(HANDOFF_OPENROAD) flow/handoff/check.tcl > $$log 2>&1 || status=1; \
 grep -E '^(PASS|FAIL)' $$log || true; \
 if grep "$(UNMATCHED)" $$log; then echo "FAIL $(1)/sdc: constraints name objects that are not there"; status=1; \
-else echo "PASS $(1)/sdc: every object named is there"; fi; \
+elif grep -q "^[A-Z]* $(1)/constraints:" $$log; then echo "PASS $(1)/sdc: every object named is there"; fi; \
 if ! grep -q '^CHECK' $$log; then \
   grep -m 1 -E '^Error|Signal' $$log || true; \
   echo "FAIL $(1)/run: openroad stopped, see $$log"; status=1; \
