@@ -36,6 +36,46 @@ global_route \
 # ============================================================================
 
 estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# ============================================================================
+# Repair on the route estimate
+# ============================================================================
+
+# The tree's repair reads placement estimates, which miss the long nets of
+# some placements by 40 ps: one synthesis draw read -20.8 ps here after
+# +20 ps of margin at the tree (runs/tile-repeat.rst). Repair runs again on
+# the route estimate, and the design is legalized and routed again.
+set port_buffers [get_cells -quiet port_buffer_*]
+set_dont_touch $port_buffers
+repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_repair_utilization
+unset_dont_touch $port_buffers
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $route_hold_margin -max_utilization $max_repair_utilization
+
+# Electrical repair comes last, with a wide margin, since the route
+# estimate reads less slew than extraction on long and wide nets
+# (runs/route-estimate.rst). At a margin of 20%, net447 (a BUFx10 on 54
+# loads) read 342 ps at sign-off against 320 ps.
+estimate_parasitics -global_routing
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin \
+  -max_utilization $max_repair_utilization
+
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+global_route \
+  -congestion_iterations      $congestion_iterations \
+  -congestion_report_file     [report_file congestion_repair.rpt] \
+  -verbose
+estimate_parasitics -global_routing
+
+# ============================================================================
+# Reports
+# ============================================================================
 
 set paths [report_file global_route_timing.rpt]
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $paths

@@ -3,18 +3,18 @@ pyxis_tile,bench_blocks_per_cycle,1
 pyxis_tile,bench_cycles,4096
 pyxis_tile,bench_error_latency_cycles,3
 pyxis_tile,bench_result_latency_cycles,2
-pyxis_tile,cell_area_um2,1453.83
+pyxis_tile,cell_area_um2,1455.1
 pyxis_tile,core_area_um2,2498.43
 pyxis_tile,die_area_um2,2725.88
 pyxis_tile,excepted_endpoints,0
 pyxis_tile,exceptions,2
-pyxis_tile,hold_slack_ns,0.006459
+pyxis_tile,hold_slack_ns,0.01472
 pyxis_tile,period_ns,0.941
-pyxis_tile,power_mw,6.00182
-pyxis_tile,setup_slack_ns,0.004152
+pyxis_tile,power_mw,6.00441
+pyxis_tile,setup_slack_ns,0.022237
 pyxis_tile,synth_cells,10642
 pyxis_tile,timed_endpoints,2390
-pyxis_tile,wire_length_um,47942.5
+pyxis_tile,wire_length_um,48732
 pyxis_tr,bench_cycles,4483
 pyxis_tr,bench_latency_cycles,6
 pyxis_tr,bench_latency_spread_cycles,0

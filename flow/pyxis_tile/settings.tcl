@@ -139,6 +139,12 @@ set layer_adjustments {
 }
 set congestion_iterations 100
 
+# Repair on the route estimate. Sign-off read 3 to 14 ps more setup than
+# the route estimate in four builds (runs/tile-repeat.rst).
+set route_setup_margin 10
+set route_hold_margin  15
+set route_slew_margin  30
+
 # ============================================================================
 # Detailed route
 # ============================================================================

@@ -1,24 +1,15 @@
 # ============================================================================
-# eco_buffer.tcl  Buffers at the last electrical misses, and a new route
+# eco_buffer.tcl  Nets of the buffer ECO on the extracted route
 # ============================================================================
 
 # The threshold-voltage ECO can make a driver faster but cannot shorten a
 # wire, and no cell can be swapped at a tile output. On the extracted route
 # of top-r19, after that ECO, place23433/A read 368.7 ps (limit 320 ps, a
-# BUFx3 over 178 um) and g_tile[14] scan_out 6.34 fF (limit 5 fF). This
-# stage puts a buffer on each net that is still near a limit: a tile output
-# whose net, every pin included, reads over eco_tile_output_load, and a net
-# with a pin over the slew limit less eco_slew_margin, or a driver over its
-# capacitance limit. The new cells are legalized with every other cell
-# locked.
-#
-# The incremental detailed route of such a change did not converge on the
-# top (14 buffers of a trial on top-r17: 318 violations after the first
-# pass, 265 from the third to the 24th). Every signal and clock wire is
-# therefore taken out and the whole design is routed again from a new
-# global route, as the route stage does; the detailed route runs in a stage
-# of its own (detail_route.tcl on 12_eco_route), and the threshold-voltage
-# ECO runs again on its result.
+# BUFx3 over 178 um) and g_tile[14] scan_out 6.34 fF (limit 5 fF). A net
+# that is still near a limit gets a buffer: a tile output whose net, every
+# pin included, reads over eco_tile_output_load, and a net with a pin over
+# the slew limit less eco_slew_margin, or a driver over its capacitance
+# limit. This session lists them; eco_buffer_apply.tcl puts the buffers in.
 
 source flow/pyxis_tr/eco_session.tcl
 

@@ -131,11 +131,38 @@ foreach {name origin} $targets {
 }
 
 # ============================================================================
-# Legalization and a new route
+# Legalization and route guides
 # ============================================================================
 
-# The port regions take no new cell: joining them again would pull in the
-# scan-input cells that the route stage took out.
+# Guides of a net as plain values, and back
+proc guide_values {net} {
+  set values {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend values [list [$guide getLayer] [$guide getViaLayer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper]]
+  }
+  return $values
+}
+
+proc restore_guides {net values} {
+  $net clearGuides
+  foreach value $values {
+    lassign $value layer via_layer x0 y0 x1 y1 congested jumper
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $guide setIsJumper $jumper
+  }
+}
+
+# Every wire is routed again, but only the nets of the new cells get new
+# guides: the others keep those of the route stage, which their wires
+# followed, so that the detailed router lays them out as before and a pin
+# that the last route left under a limit stays there. A new global route of
+# every net (top-r20) moved place23716/A from under 304 ps to 337.5 ps. An
+# incremental route of the new nets alone stalls: on top-r17, 14 buffers
+# left 265 violations over 24 passes, and on top-r14 30 buffers with the
+# 874 nets that pass over them left 5,516 after the first pass, against
+# wires that the router may not move (runs/eco-route.rst).
 if {$index > 0} {
   set locked {}
   foreach inst [$block getInsts] {
@@ -151,20 +178,47 @@ if {$index > 0} {
   }
   check_placement -verbose
 
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
+  # Nets of the new cells
+  set new_nets {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $masters [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set new_nets [$net getName] 1
+      }
     }
   }
-  puts "eco_buffer: $index buffers, $destroyed nets lose their wires"
+
+  set saved {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![dict exists $new_nets [$net getName]]} {
+      dict set saved [$net getName] [guide_values $net]
+    }
+  }
+
   pin_access
   global_route \
     -congestion_iterations  $congestion_iterations \
     -congestion_report_file [report_file congestion_${eco_tag}.rpt] \
     -allow_congestion
-  estimate_parasitics -global_routing
+
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    if {[dict exists $saved [$net getName]]} {
+      restore_guides $net [dict get $saved [$net getName]]
+    }
+  }
+  puts "eco_buffer: $index buffers, [dict size $new_nets] nets with new guides, $destroyed nets lose their wires"
 } else {
   puts "eco_buffer: nothing to buffer, the route stands"
 }
@@ -172,8 +226,6 @@ if {$index > 0} {
 set metrics [report_file ${eco_tag}_metrics.txt]
 set handle  [open $metrics w]
 puts $handle [format "buffers               %d"   $index]
-puts $handle [format "setup_wns_groute_ps   %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $handle [format "hold_wns_groute_ps    %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 close $handle
 puts [exec cat $metrics]
 

@@ -72,7 +72,7 @@ $(TOP_STAMPS)/11_eco_vt.md5:    $(TOP_TILE) flow/pyxis_tr/eco_vt.tcl flow/pyxis_
                                 $(TOP_SESSION) $(TOP_SDC) $(TOP)/settings/ECO.tcl
 ECO_BUFFER_INPUTS := $(TOP_TILE) flow/pyxis_tr/eco_buffer.tcl flow/pyxis_tr/eco_buffer_apply.tcl flow/pyxis_tr/eco_session.tcl flow/pyxis_tr/clock_split.tcl \
                      $(TOP_SESSION) $(TOP_SDC) $(TOP)/settings/ECO.tcl
-ECO_ROUTE_INPUTS  := flow/pyxis_tr/eco_route.tcl flow/pyxis_tr/detail_route.tcl $(TOP_SESSION) $(TOP)/settings/ECO.tcl
+ECO_ROUTE_INPUTS  := flow/pyxis_tr/eco_route.tcl $(TOP_SESSION) $(TOP)/settings/ECO.tcl
 ECO_VT_INPUTS     := $(TOP_TILE) flow/pyxis_tr/eco_vt.tcl flow/pyxis_tr/eco_vt_apply.tcl flow/pyxis_tr/eco_session.tcl \
                      flow/pyxis_tr/clock_split.tcl $(TOP_SESSION) $(TOP_SDC) $(TOP)/settings/ECO.tcl
 $(TOP_STAMPS)/12_eco_route.md5 $(TOP_STAMPS)/14_eco_route.md5:   $(ECO_BUFFER_INPUTS)
@@ -136,11 +136,11 @@ $(TOP)/11_eco_vt.odb: $(TOP)/10_routed.odb $(TOP_STAMPS)/11_eco_vt.md5
 	$(call no_unmatched,pyxis_tr,11_eco_vt)
 	$(call run_openroad,pyxis_tr,11_eco_vt_apply,flow/pyxis_tr/eco_vt_apply.tcl)
 
-# Buffers at the last electrical misses, their route, and the
-# threshold-voltage swaps again on that route, in two rounds: a pin that the
-# first round's route puts near a limit (place23716/A at 337.5 ps in
-# top-r20) gets its buffer in the second. A round that finds nothing to
-# buffer hands its input on.
+# Buffers at the last electrical misses, their route along the kept
+# guides, and the threshold-voltage swaps again on that route, in two
+# rounds: a pin that the first round's route puts near a limit gets its
+# buffer in the second. A round that finds nothing to buffer hands its
+# input on.
 # $(call eco_round,INPUT,ROUTE,BUFFERED,VT,TAG)
 define eco_round
 $(TOP)/$(2).odb: $(TOP)/$(1).odb $(TOP_STAMPS)/$(2).md5

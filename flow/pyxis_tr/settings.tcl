@@ -312,6 +312,10 @@ set eco_corners           {SS TT FF}
 set eco_slew_limit        320.0
 set eco_slew_margin       5
 set eco_tile_output_load  4.5
+# The route of a round along the kept guides gives up after this many
+# passes, and the design is routed again from a new global route
+# (eco_route.tcl).
+set eco_route_end_iteration 30
 
 # ============================================================================
 # Finish
