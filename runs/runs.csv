@@ -72,3 +72,6 @@ tile-repeat-t8,1f20bc1,pyxis_tile,global route of tile-r4's synthesized netlist 
 tile-repeat-t4,1f20bc1,pyxis_tile,global route from tile-r4's scan checkpoint with thread_count 4 in a scratch copy (checkpoints 5 to 9 equal to tile-r4's),1.3,0.0,7.5,0,-,-,-,-,-
 tile-repeat-t1,1f20bc1,pyxis_tile,global route from tile-r4's scan checkpoint with thread_count 1 in a scratch copy (checkpoints 5 to 9 equal to tile-r4's),1.3,0.0,7.5,0,-,-,-,-,-
 tile-repeat-route,1f20bc1,pyxis_tile,detailed route and finish of tile-r4's global route (8 threads; 331 s; routed database and DEF equal to tile-r4's),-,-,-,0,0,-,-,-,-
+tile-r5a,951ca78,pyxis_tile,final (repeatable netlist; no repair on the route estimate; SIGNOFF FAIL on slack),-7.7,-9.1,13.3,0,0,1452.5,-,-,-
+tile-r5b,a819e9e,pyxis_tile,final (repair on the route estimate at 20% electrical margin; SIGNOFF FAIL on 20 pins over 320 ps),9.5,0.0,14.9,0,0,1453.8,-,-,-
+tile-r5,a819e9e,pyxis_tile,final (repair on the route estimate at 30% electrical margin; signoff run tile-r5-so1 SIGNOFF PASS),22.2,0.0,14.7,0,0,1455.1,-,-,-

@@ -120,10 +120,11 @@ tile-r4's figure::
 Scratch copies of synth.tcl that rename the inserted buffers after the net
 that each one drives, with ``autoname {c:$auto$insbuf*}`` after ``insbuf``,
 gave one netlist in three runs (245 objects renamed). Renaming every BUFx2 in
-the same way gave one netlist in two runs. The flow was not changed by this
-run. With that change a clean build reproduces its tile, but the tile's slack
-becomes one more draw of the spread above, and the top's copies of the tile
-views change with it.
+the same way gave one netlist in two runs. The first form went into both
+levels' synthesis scripts (commit 951ca78), and two runs of each level then
+gave one netlist. The tile's slack became that netlist's draw, which missed
+setup at sign-off, and the tile now repairs on its route estimate
+(runs/tile-r5.rst).
 
 6. Not checked
 ==============
