@@ -75,3 +75,5 @@ tile-repeat-route,1f20bc1,pyxis_tile,detailed route and finish of tile-r4's glob
 tile-r5a,951ca78,pyxis_tile,final (repeatable netlist; no repair on the route estimate; SIGNOFF FAIL on slack),-7.7,-9.1,13.3,0,0,1452.5,-,-,-
 tile-r5b,a819e9e,pyxis_tile,final (repair on the route estimate at 20% electrical margin; SIGNOFF FAIL on 20 pins over 320 ps),9.5,0.0,14.9,0,0,1453.8,-,-,-
 tile-r5,a819e9e,pyxis_tile,final (repair on the route estimate at 30% electrical margin; signoff run tile-r5-so1 SIGNOFF PASS),22.2,0.0,14.7,0,0,1455.1,-,-,-
+eco-route-a,8bb20af,pyxis_tr,incremental ECO route of 30 buffers on the top-r14 layout (934 nets routed; 5516 violations after the first pass; stopped),-,-,-,-,5516,-,-,-,-
+eco-route-b,a819e9e,pyxis_tr,ECO route of 30 buffers along the kept guides on the top-r14 layout (0 violations after 7 passes; 71 min on 8 threads),10.5,-,3.5,-,0,-,-,-,-

@@ -7,8 +7,8 @@
 # of top-r19, after that ECO, place23433/A read 368.7 ps (limit 320 ps, a
 # BUFx3 over 178 um) and g_tile[14] scan_out 6.34 fF (limit 5 fF). A net
 # that is still near a limit gets a buffer: a tile output whose net, every
-# pin included, reads over eco_tile_output_load, and a net with a pin over
-# the slew limit less eco_slew_margin, or a driver over its capacitance
+# pin included, reads over eco_tile_output_loads, and a net with a pin over
+# the slew limit less eco_slew_margins, or a driver over its capacitance
 # limit. This session lists them; eco_buffer_apply.tcl puts the buffers in.
 
 source flow/pyxis_tr/eco_session.tcl
@@ -17,6 +17,14 @@ source flow/pyxis_tr/eco_session.tcl
 # reports): on 11_eco_vt and on 13_eco_vt.
 set eco_input  [expr {[info exists ::env(ECO_BUFFER_INPUT)] ? $::env(ECO_BUFFER_INPUT) : "11_eco_vt"}]
 set eco_tag    [expr {[info exists ::env(ECO_BUFFER_TAG)] ? $::env(ECO_BUFFER_TAG) : "eco_buffer"}]
+
+# The round is the number that ends the tag (eco_buffer, eco_buffer2)
+set eco_round  [expr {[regexp {([0-9]+)$} $eco_tag -> number] ? $number : 1}]
+set eco_slew_margin      [lindex $eco_slew_margins [expr {$eco_round - 1}]]
+set eco_tile_output_load [lindex $eco_tile_output_loads [expr {$eco_round - 1}]]
+if {$eco_slew_margin eq "" || $eco_tile_output_load eq ""} {
+  error "eco_buffer: no margin for round $eco_round"
+}
 
 eco_open $build/$eco_input.odb
 set block  [ord::get_db_block]

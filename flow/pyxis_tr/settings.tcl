@@ -307,11 +307,14 @@ set eco_vt_paths    2000
 # steps up the ladder.
 set eco_corners           {SS TT FF}
 # Buffer ECO (eco_buffer.tcl): a net gets a buffer when a pin reads over the
-# kit's 320 ps slew limit less this share, or a tile output over this load,
-# every pin included. A new route moves each figure a little.
-set eco_slew_limit        320.0
-set eco_slew_margin       5
-set eco_tile_output_load  4.5
+# kit's 320 ps slew limit less a share, or a tile output over a load, every
+# pin included. The first round aims below the limits, since its route
+# moves the other nets' slew by up to 4% (runs/eco-route.rst). The second
+# mends only what that route left near or over them, so that it routes
+# again only for a real miss.
+set eco_slew_limit         320.0
+set eco_slew_margins       {5 1}
+set eco_tile_output_loads  {4.5 4.95}
 # The route of a round along the kept guides gives up after this many
 # passes, and the design is routed again from a new global route
 # (eco_route.tcl).
