@@ -115,8 +115,38 @@ foreach entry $entries {
     puts $listing [format "%-12s %-40s %s against %s" $section $name $value $limit]
   }
 }
+# ============================================================================
+# Hold misses
+# ============================================================================
+
+# A hold miss that the threshold-voltage ECO left gets a delay cell ahead of
+# its endpoint: the smallest whose delay at FF covers the miss, where the
+# endpoint's setup slack covers twice that delay and the setup guard.
+set holds {}
+set ends [find_timing_paths -path_delay min -group_path_count $eco_vt_paths \
+  -endpoint_path_count 1 -slack_max $eco_hold_margin]
+foreach end $ends {
+  set pin   [get_property $end endpoint]
+  set name  [get_full_name $pin]
+  set slack [get_property $end slack]
+  set need  [expr {$eco_hold_margin - $slack}]
+  foreach {cell delay} $eco_hold_cells {
+    if {$delay >= $need} {
+      break
+    }
+  }
+  set setup [get_property $pin slack_max]
+  if {[get_ports -quiet $name] ne "" || ![string is double -strict $setup]
+      || $setup < 2.0 * $delay + $eco_setup_guard} {
+    puts $listing [format "hold left    %-40s %6.1f ps, setup %s ps" $name $slack $setup]
+    continue
+  }
+  dict set holds $name $cell
+  puts $listing [format "hold         %-40s %6.1f ps, setup %.1f ps, %s" $name $slack $setup $cell]
+}
+
 close $listing
-puts "eco_buffer: [dict size $targets] nets to buffer, see [report_file ${eco_tag}_targets.rpt]"
+puts "eco_buffer: [dict size $targets] nets to buffer and [dict size $holds] hold misses, see [report_file ${eco_tag}_targets.rpt]"
 
 # The apply session reads the nets in this order. Extraction rewrites the
 # session's wires, so the buffers go in from the routed checkpoint in a
@@ -126,11 +156,17 @@ foreach {name origin} $targets {
   puts $handle [list $name $origin]
 }
 close $handle
+set handle [open [report_file ${eco_tag}_holds.txt] w]
+foreach {name cell} $holds {
+  puts $handle [list $name $cell]
+}
+close $handle
 
 set metrics [report_file ${eco_tag}_before.txt]
 set handle  [open $metrics w]
 puts $handle [format "setup_wns_before_ps   %.1f" $setup_before]
 puts $handle [format "hold_wns_before_ps    %.1f" $hold_before]
 puts $handle [format "targets               %d"   [dict size $targets]]
+puts $handle [format "hold_targets          %d"   [dict size $holds]]
 close $handle
 puts [exec cat $metrics]

@@ -26,6 +26,19 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
+set holds {}
+set handle [open [report_file ${eco_tag}_holds.txt]]
+foreach line [split [read $handle] \n] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[llength $line] != 2} {
+    error "eco_buffer: unparsed line of [report_file ${eco_tag}_holds.txt]: $line"
+  }
+  dict set holds {*}$line
+}
+close $handle
+
 # ============================================================================
 # Buffers
 # ============================================================================
@@ -126,6 +139,35 @@ foreach {name origin} $targets {
   }
   set joined [join_region_at $buffer $x $y]
   puts [format "eco_buffer: %s on %s (%s) at (%.2f, %.2f) um%s" [$buffer getName] $name $origin $x $y \
+    [expr {$joined eq "" ? "" : ", in $joined"}]]
+  incr index
+}
+
+# Delay cells ahead of the hold misses' endpoints
+foreach {name cell} $holds {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {[llength $pin] != 1} {
+    error "eco_buffer: no single pin $name"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [pin_centre $iterm] x y
+  if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+    set tile [[$iterm getInst] getBBox]
+    set y [expr {$y >= [$tile yMax] / double($units) - 0.5 ? $y + 1.5 : $y - 1.5}]
+  }
+  insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+    -buffer_name ${eco_tag}_hold_$index -net_name ${eco_tag}_hold_net_$index
+  set buffer [[[sta::sta_to_db_pin $pin] getNet] getITerms]
+  set joined ""
+  foreach iterm $buffer {
+    if {[$iterm isOutputSignal]} {
+      set joined [join_region_at [$iterm getInst] $x $y]
+    }
+  }
+  puts [format "eco_buffer: %s ahead of %s at (%.2f, %.2f) um%s" $cell $name $x $y \
     [expr {$joined eq "" ? "" : ", in $joined"}]]
   incr index
 }
