@@ -22,7 +22,8 @@ set eco_tag    [expr {[info exists ::env(ECO_BUFFER_TAG)] ? $::env(ECO_BUFFER_TA
 set eco_round  [expr {[regexp {([0-9]+)$} $eco_tag -> number] ? $number : 1}]
 set eco_slew_margin      [lindex $eco_slew_margins [expr {$eco_round - 1}]]
 set eco_tile_output_load [lindex $eco_tile_output_loads [expr {$eco_round - 1}]]
-if {$eco_slew_margin eq "" || $eco_tile_output_load eq ""} {
+set eco_buffer_hold_margin [lindex $eco_buffer_hold_margins [expr {$eco_round - 1}]]
+if {$eco_slew_margin eq "" || $eco_tile_output_load eq "" || $eco_buffer_hold_margin eq ""} {
   error "eco_buffer: no margin for round $eco_round"
 }
 
@@ -119,17 +120,18 @@ foreach entry $entries {
 # Hold misses
 # ============================================================================
 
-# A hold miss that the threshold-voltage ECO left gets a delay cell ahead of
-# its endpoint: the smallest whose delay at FF covers the miss, where the
-# endpoint's setup slack covers twice that delay and the setup guard.
+# A hold slack that the threshold-voltage ECO left under the round's margin
+# gets a delay cell ahead of its endpoint: the smallest whose delay at FF
+# covers it, where the endpoint's setup slack covers twice that delay and
+# the setup guard.
 set holds {}
 set ends [find_timing_paths -path_delay min -group_path_count $eco_vt_paths \
-  -endpoint_path_count 1 -slack_max $eco_hold_margin]
+  -endpoint_path_count 1 -slack_max $eco_buffer_hold_margin]
 foreach end $ends {
   set pin   [get_property $end endpoint]
   set name  [get_full_name $pin]
   set slack [get_property $end slack]
-  set need  [expr {$eco_hold_margin - $slack}]
+  set need  [expr {$eco_buffer_hold_margin - $slack}]
   foreach {cell delay} $eco_hold_cells {
     if {$delay >= $need} {
       break

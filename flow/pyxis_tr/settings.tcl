@@ -315,9 +315,11 @@ set eco_corners           {SS TT FF}
 set eco_slew_limit         320.0
 set eco_slew_margins       {5 1}
 set eco_tile_output_loads  {4.5 4.95}
-# The buffer ECO puts a delay cell ahead of each hold miss that the
-# threshold-voltage ECO left, the smallest of these whose delay at FF (ps,
-# at 10 ps of input slew and 0.72 fF) covers the miss.
+# The buffer ECO puts a delay cell ahead of each endpoint whose hold slack
+# the threshold-voltage ECO left under the round's margin (ps), the
+# smallest of these cells whose delay at FF (ps, at 10 ps of input slew and
+# 0.72 fF) covers it.
+set eco_buffer_hold_margins {5 0}
 set eco_hold_cells {
   HB1xp67_ASAP7_75t_R 13
   HB2xp67_ASAP7_75t_R 20
