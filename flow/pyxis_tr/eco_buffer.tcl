@@ -127,19 +127,27 @@ foreach entry $entries {
 set holds {}
 set ends [find_timing_paths -path_delay min -group_path_count $eco_vt_paths \
   -endpoint_path_count 1 -slack_max $eco_buffer_hold_margin]
+
+# Every path end is read before any other timing query, which rebuilds the
+# paths under them (a setup query between two reads stopped the first run
+# with SIGSEGV in sta::Properties::getProperty).
+set misses {}
 foreach end $ends {
-  set pin   [get_property $end endpoint]
-  set name  [get_full_name $pin]
-  set slack [get_property $end slack]
-  set need  [expr {$eco_buffer_hold_margin - $slack}]
+  lappend misses [get_full_name [get_property $end endpoint]] [get_property $end slack]
+}
+foreach {name slack} $misses {
+  set need [expr {$eco_buffer_hold_margin - $slack}]
   foreach {cell delay} $eco_hold_cells {
     if {$delay >= $need} {
       break
     }
   }
-  set setup [get_property $pin slack_max]
-  if {[get_ports -quiet $name] ne "" || ![string is double -strict $setup]
-      || $setup < 2.0 * $delay + $eco_setup_guard} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  set setup [expr {[llength $pin] == 1 ? [get_property $pin slack_max] : ""}]
+  if {![string is double -strict $setup] || $setup < 2.0 * $delay + $eco_setup_guard} {
     puts $listing [format "hold left    %-40s %6.1f ps, setup %s ps" $name $slack $setup]
     continue
   }
