@@ -141,7 +141,7 @@ $(TOP)/11_eco_vt.odb: $(TOP)/10_routed.odb $(TOP_STAMPS)/11_eco_vt.md5
 # rounds: a pin that the first round's route puts near a limit gets its
 # buffer in the second. A round that finds nothing to buffer hands its
 # input on.
-# $(call eco_round,INPUT,ROUTE,BUFFERED,VT,TAG)
+# $(call eco_round,INPUT,ROUTE,BUFFERED,VT,TAG,ROUND)
 define eco_round
 $(TOP)/$(2).odb: $(TOP)/$(1).odb $(TOP_STAMPS)/$(2).md5
 	$$(call run_openroad,pyxis_tr,$(2),flow/pyxis_tr/eco_buffer.tcl,ECO_BUFFER_INPUT=$(1) ECO_BUFFER_TAG=eco_buffer$(5))
@@ -152,13 +152,13 @@ $(TOP)/$(3).odb: $(TOP)/$(2).odb $(TOP_STAMPS)/$(3).md5
 	$$(call run_openroad,pyxis_tr,$(3),flow/pyxis_tr/eco_route.tcl,ROUTE_INPUT=$(2) ROUTE_OUTPUT=$(3) ROUTE_TAG=eco_route$(5))
 
 $(TOP)/$(4).odb: $(TOP)/$(3).odb $(TOP_STAMPS)/$(4).md5
-	$$(call run_openroad,pyxis_tr,$(4),flow/pyxis_tr/eco_vt.tcl,ECO_VT_INPUT=$(3) ECO_VT_TAG=eco_vt$(5))
+	$$(call run_openroad,pyxis_tr,$(4),flow/pyxis_tr/eco_vt.tcl,ECO_VT_INPUT=$(3) ECO_VT_TAG=eco_vt_round$(6))
 	$$(call no_unmatched,pyxis_tr,$(4))
-	$$(call run_openroad,pyxis_tr,$(4)_apply,flow/pyxis_tr/eco_vt_apply.tcl,ECO_VT_INPUT=$(3) ECO_VT_TAG=eco_vt$(5) ECO_VT_OUTPUT=$(4))
+	$$(call run_openroad,pyxis_tr,$(4)_apply,flow/pyxis_tr/eco_vt_apply.tcl,ECO_VT_INPUT=$(3) ECO_VT_TAG=eco_vt_round$(6) ECO_VT_OUTPUT=$(4))
 endef
 
-$(eval $(call eco_round,11_eco_vt,12_eco_route,12_eco_buffer,13_eco_vt,))
-$(eval $(call eco_round,13_eco_vt,14_eco_route,14_eco_buffer,15_eco_vt,2))
+$(eval $(call eco_round,11_eco_vt,12_eco_route,12_eco_buffer,13_eco_vt,,1))
+$(eval $(call eco_round,13_eco_vt,14_eco_route,14_eco_buffer,15_eco_vt,2,2))
 
 # The finish reads the last threshold-voltage ECO, which keeps every wire.
 TOP_FINISH_INPUT := 15_eco_vt
