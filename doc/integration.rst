@@ -2,7 +2,7 @@
 .. integration.rst  Pyxis-TR placement, supplies and hand-off views
 .. ============================================================================
 
-.. |run| replace:: handoff-1
+.. |run| replace:: top-r21
 
 =============================
 Pyxis-TR Integration Notes
@@ -18,10 +18,11 @@ views listed in section 8. The tile views are delivered as well, because the
 top's own views were made with them and a flat timing run needs them.
 
 The layout and timing figures in this document come from hand-off run
-|run|, which ``make handoff`` writes into ``build/handoff`` with its
-manifest. Port behaviour,
-registers and reset effects are defined in the Pyxis-TR Interface Definition.
-The block is not signed off. Its open items stand in the README.
+|run|, whose tiles are those of tile run tile-r5. ``make handoff`` writes
+the views into ``build/handoff`` with their manifest. Port behaviour,
+registers and reset effects are defined in the Pyxis-TR Interface
+Definition. Both levels of the release run give SIGNOFF PASS, also with
+``signoff run --release`` (runs/release-1.0.rst).
 
 2. Placement
 ============
@@ -151,18 +152,18 @@ late clock arrival, from the clock pin of the block to the register's clock
 pin. The mean and the skew (the spread of the set) of each register set in
 |run| are given in the following table, in ps. A tile register is reached
 through the tile's clock pin and the tile's own tree, whose delay is taken
-from the tile's Liberty view (143.4 to 179.5 ps at SS).
+from the tile's Liberty view of tile-r5 (145.3 to 179.7 ps at SS).
 
 ==========================  ===============  ===============  ===============
 Registers                   SS               TT               FF
 ==========================  ===============  ===============  ===============
-``clk``, all in the top     432.1 / 45.5     324.1 / 37.6     264.2 / 34.0
-``clk``, west port          417.1 / 23.2     312.6 / 20.2     255.1 / 18.7
-``clk``, east port          441.7 / 22.7     331.8 / 19.1     270.6 / 17.9
-``clk``, slot port          429.6 / 1.3      321.9 / 2.3      262.0 / 2.8
-``clk``, tile registers     445.1 / 29.1     334.5 / 23.2     273.4 / 19.8
-``fabric_clk``, all         75.0 / 12.9      55.4 / 13.1      45.3 / 13.9
-``fabric_clk``, AHB-Lite    76.8 / 12.9      57.2 / 13.1      47.3 / 13.8
+``clk``, all in the top     471.8 / 55.8     358.1 / 50.2     294.8 / 48.8
+``clk``, west port          476.6 / 25.0     362.0 / 20.0     298.4 / 17.9
+``clk``, east port          468.2 / 21.6     354.9 / 18.5     291.8 / 17.2
+``clk``, slot port          472.4 / 0.0      357.7 / 0.4      293.5 / 0.7
+``clk``, tile registers     484.2 / 18.1     368.2 / 15.3     303.5 / 13.5
+``fabric_clk``, all         75.4 / 11.6      55.2 / 11.8      44.7 / 12.6
+``fabric_clk``, AHB-Lite    77.3 / 11.6      57.3 / 11.8      47.0 / 12.6
 inputs
 ==========================  ===============  ===============  ===============
 
@@ -221,12 +222,12 @@ the following table, late and early, in ps.
 ==============  ===============  ===============  ===============
 Clock           SS               TT               FF
 ==============  ===============  ===============  ===============
-``clk``         461.64 / 402.55  345.81 / 302.34  282.05 / 246.31
-``fabric_clk``  84.22 / 68.23    62.14 / 51.05    48.12 / 40.11
+``clk``         502.37 / 441.17  381.37 / 334.81  314.05 / 275.55
+``fabric_clk``  84.13 / 68.39    61.41 / 50.66    49.59 / 41.33
 ==============  ===============  ===============  ===============
 
-For example, the west inputs at SS carry a max input delay of 420 + 461.64 =
-881.64 ps and a min input delay of 402.55 ps against the edge of ``clk`` at
+For example, the west inputs at SS carry a max input delay of 420 + 502.37 =
+922.37 ps and a min input delay of 441.17 ps against the edge of ``clk`` at
 the pin.
 
 5.3 Slack at the Ports
@@ -238,16 +239,16 @@ in the following table in ps. Setup is reported at SS and hold at FF.
 ====================  ========  ========
 Ports                 Setup     Hold
 ====================  ========  ========
-``west_*``            107.0     28.1
-``east_*``            236.9     46.5
-``slot_*``            275.0     28.0
-AHB-Lite inputs       796.4     15.7
-AHB-Lite outputs      916.8     51.4
-``scan_in``           90.8      16.4
-``scan_out``          55.6      52.0
+``west_*``            2.5       21.8
+``east_*``            247.0     44.5
+``slot_*``            258.1     53.1
+AHB-Lite inputs       824.4     18.8
+AHB-Lite outputs      864.4     48.7
+``scan_in``           42.5      21.1
+``scan_out``          66.3      44.0
 ====================  ========  ========
 
-The whole block has a setup WNS of 10.1 ps at SS and a hold WNS of 5.4 ps at
+The whole block has a setup WNS of 2.5 ps at SS and a hold WNS of 6.3 ps at
 FF in ``func`` mode, with no failing endpoint in either mode at any corner.
 
 6. Scan
@@ -256,8 +257,9 @@ FF in ``func`` mode, with no failing endpoint in either mode at any corner.
 The top has 20 scan chains (``SCAN_CHAINS``). Chains 0 to 18 shift on
 ``clk`` and carry the tiles' chains within them. Chain 19 shifts on
 ``fabric_clk``. No chain mixes clocks. The floorplan checks of the layouts
-of |run| find 7,106 scan flops and tiles on the top's chains, 1,150 flops in
-the longest chain, and one chain of 560 flops in the tile. Both clocks shift at 100 MHz with ``scan_en`` held at 1.
+of |run| and tile-r5 find 7,106 scan flops and tiles on the top's chains,
+1,150 flops in the longest chain, and one chain of 560 flops in the tile.
+Both clocks shift at 100 MHz with ``scan_en`` held at 1.
 
 7. Latency and Recall
 =====================

@@ -77,3 +77,9 @@ tile-r5b,a819e9e,pyxis_tile,final (repair on the route estimate at 20% electrica
 tile-r5,a819e9e,pyxis_tile,final (repair on the route estimate at 30% electrical margin; signoff run tile-r5-so1 SIGNOFF PASS),22.2,0.0,14.7,0,0,1455.1,-,-,-
 eco-route-a,8bb20af,pyxis_tr,incremental ECO route of 30 buffers on the top-r14 layout (934 nets routed; 5516 violations after the first pass; stopped),-,-,-,-,5516,-,-,-,-
 eco-route-b,a819e9e,pyxis_tr,ECO route of 30 buffers along the kept guides on the top-r14 layout (0 violations after 7 passes; 71 min on 8 threads),10.5,-,3.5,-,0,-,-,-,-
+top-r21-groute,a819e9e,pyxis_tr,global route 0 overflow; 277 tile outputs buffered; 13 scan-input cells out of the port regions,12.5,0.0,-11.3,0,-,-,-,-,-
+top-r21-route,a819e9e,pyxis_tr,detailed route 0 violations after 10 passes (3160 s; 14 threads),-,-,-,0,0,-,-,-,-
+top-r21-eco,a819e9e,pyxis_tr,threshold-voltage ECO on the extracted route (59 swaps; hold left at -10.9 ps),5.5,0.0,-10.9,0,0,-,-,-,-
+top-r21-eco-route,3f99f1e,pyxis_tr,buffer ECO round 1 (13 buffers and 3 hold delay cells) routed along the kept guides (0 violations after 8 passes; 2439 s; 14 threads),6.8,0.0,6.3,0,0,-,-,-,-
+top-r21-eco2,3f99f1e,pyxis_tr,buffer ECO round 2 lists nothing; threshold-voltage ECO makes no swap,6.8,0.0,6.3,0,0,-,-,-,-
+top-r21-so1,b8b9a0e,pyxis_tr,signed-off figures in the clean make signoff (signoff run top-r21-so1),2.5,0.0,6.3,0,0,6913.4,49447,0.8,61.2

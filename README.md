@@ -14,19 +14,24 @@ phase cache at the slot strobe. It is built as 16 copies of one hardened tile
 `pyxis_tile` around a spine, timing loop, phase cache and AHB-Lite registers in
 the top `pyxis_tr`.
 
-![Routed top, run top-r20](runs/pyxis_tr_final.png)
+![Routed top, run top-r21](runs/pyxis_tr_final.png)
 
-The design is **not signed off**. The tile `pyxis_tile` gives SIGNOFF PASS
-on its routed layout (run tile-r4, rebuilt from the committed flow on a new
-build machine; sign-off run tile-r4-so1, 26 checks passed). The top
-`pyxis_tr` gives **SIGNOFF OPEN** (sign-off run top-r20-so1 on run top-r20,
-excerpt in runs/top-r20-signoff.txt): 28 checks pass, among them slack
-(setup +7.2 ps at SS, hold +7.4 ps at FF), clocks, ir, equiv, rtl, lvs,
-drc on the drawn windows, routing and gatesim on the final netlist. Only
-electrical stays open in signoff/pending: one pin, place23716/A, reads
-337.5 ps against the 320 ps slew limit at SS (TT and FF pass). No tile
-output is over its 5 fF. The project's flat timing across the hierarchy
-passes (setup +4.2 ps at SS, hold +6.5 ps at FF; runs/top-r20.rst).
+Version: release 1.0, tag `v1.0` (runs/release-1.0.rst). Its build inputs are
+those of commit b8b9a0e, on which the clean run's last `make signoff` ran;
+the commits after it change documents and records only.
+
+The tile `pyxis_tile` (run tile-r5) and the top `pyxis_tr` (run top-r21)
+each give **SIGNOFF PASS** in one `make signoff` of a fresh clone
+(runs/top-r21.rst, section 1, and runs/signoff-clean.txt). Of the
+project's own checks in that run, scan flush, four-state reset, the
+floorplan and scan rules, SLVT share and utilization pass, and **flat
+timing fails** by 7.0 ps of setup at SS on two west inputs (see Open
+items). The top's sign-off reads setup +2.5 ps at SS, hold
++6.3 ps at FF, no pin over a slew or capacitance limit, port-register skew
+21.7 ps at SS, clock-pin slew 45.4 ps at TT and a static drop of 1.19% on
+VDD. The tile's reads setup +22.2 ps and hold +14.7 ps. `signoff run
+--release` passes at both levels (runs/release-1.0.rst). signoff/pending is
+empty.
 
 The RTL is frozen at commit f0dabfd. Its last change, the carry-save error
 sums, came from run top-r8. The routed tile is shown in
@@ -45,36 +50,38 @@ named layout.
 | West-to-east latency | at most 15 cycles, constant | 6, spread 0 in every run | bench, all 12 runs, 1332e36 |
 | Recall-to-apply | at most 7 cycles | 6 | bench, 1332e36 |
 | Bit-exact against the model | every output bit | 0 mismatches | bench `test=trace`, 1332e36 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | tile-r4-so1 on tile-r4, a7e7979 |
-| Tile setup at SS, signed off | slack at least 0 | +4.2 ps (tile-r3: +40.4 ps from the same inputs on an earlier machine) | tile-r4-so1 |
-| Tile hold at FF, signed off | slack at least 0 | +6.5 ps | tile-r4-so1 |
-| Tile port-register skew | 30 ps | 16.2 ps at SS | tile-r4-so1 |
-| Tile clock-pin slew at TT | 60 ps | 18.2 ps | tile-r4-so1 |
-| Tile IR drop | 1.5% (tile share of 3%) | VDD 0.20%, VSS 0.27% | tile-r4-so1 |
-| Tile utilization | 58% | 58.9% (final, fill apart) | tile-r3, 3b016f1 |
-| Tile DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | tile-r4-so1 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, electrical open (one pin) | top-r20-so1 on top-r20, 467a7ed |
-| Top setup at SS | slack at least 0 | +7.2 ps signed off (-8.9 ps on the new route before the second threshold-voltage ECO) | top-r20-so1 |
-| Top hold at FF | slack at least 0 | +7.4 ps signed off (-1.2 ps before the second ECO) | top-r20-so1 |
-| Top port-register skew | 30 ps | 15.7, 12.0 and 10.0 ps at SS, TT and FF (limit 47.05 ps in sign-off) | top-r20-so1 |
-| Top clock-pin slew at TT | 60 ps | 54.2 ps, 0 of 7,096 pins over | top-r20-so1 |
-| Top IR drop | 1.5% (top share of 3%) | VDD 1.19%, VSS 1.16% | top-r20-so1 |
-| Top electrical limits | slew 320 ps, tile outputs 5 fF, a buffer at every port | 1 pin at 337.5 ps at SS (miss; 0 at TT and FF); 0 tile outputs over 5 fF; every port buffered | top-r20-so1 |
-| Top routing, DRC, LVS | no open, short or class beyond a stock block's | pass (DRC on 176 of 880 windows) | top-r20-so1 |
-| Top global route | no overflow | 0 on every layer, route stage and buffer ECO | top-r19, top-r20, 467a7ed |
-| Top detailed route | no violation | 0 after 7 passes, 46 min on 14 threads | top-r20, 467a7ed |
-| Flat timing across the hierarchy | slack at least 0 | setup +4.2 ps at SS, hold +6.5 ps at FF, func and shift | `make flat-timing` on top-r20-so1 and tile-r4-so1 |
-| SLVT share | at most 28% of cells | 0.8% (1,840 of 220,500 cells, top and 16 tiles) | `make slvt-share` on top-r20 and tile-r4 |
-| Channels between tiles | at most 10 um | 8.208 um | top-r20 |
-| Tile cells | 24,000 planned (cap 48,000) | 10,738 placed | tile-r3 |
-| Top cells, own logic | 20,000 planned (cap 40,000) | 31,220 buffers and ties aside (sign-off size); 48,594 in the final layout, fill and taps apart | top-r20-so1; top-r20 |
-| Whole design | about 404,000 cells | 220,500 logic cells, top and 16 tiles | `make slvt-share` on top-r20 and tile-r4 |
-| Die outline | reported for the limits | 394.416 x 213.84 um, 84,342 um2 (specification 9.1) | top-r20-so1 (die_area_um2) |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 99.6% and 99.5% | `signoff --only coverage`, 9b1e2ed |
-| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 18, top 30 and 18 | `signoff --only mutants`, tile 9b1e2ed, top f0dabfd |
-| Scan flush | every chain | tile 1 chain of 560 flops; top 20 chains on the final netlist, longest 1,150 | `make scan-flush-top` on top-r20 views |
-| Top scan chains | near 1,000 flops, at most 1,200 | 20 chains, longest 1,150, 0 broken, 0 mixing clocks | floorplan check of the final top-r20 layout |
-| Four-state reset | no control output unknown | pass | `make four-state`, efd6bf2 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | tile-r5-so2 in the clean run, b8b9a0e |
+| Tile setup at SS, signed off | slack at least 0 | +22.2 ps | tile-r5-so2 |
+| Tile hold at FF, signed off | slack at least 0 | +14.7 ps | tile-r5-so2 |
+| Tile port-register skew | 30 ps | 13.6 ps at SS | tile-r5-so2 |
+| Tile clock-pin slew at TT | 60 ps | 18.4 ps | tile-r5-so2 |
+| Tile IR drop | 1.5% (tile share of 3%) | VDD 0.22%, VSS 0.20% | tile-r5-so2 |
+| Tile utilization | 58% | 58.9% (final, fill apart) | tile-r5-so2 |
+| Tile DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | tile-r5-so2 |
+| Tile repeatability | equal results from equal inputs | final DEF equal in two builds (md5 3c9119e6) | tile-r5, clean run (runs/tile-repeat.rst) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | top-r21-so1 in the clean run, b8b9a0e |
+| Top setup at SS | slack at least 0 | +2.5 ps (west_xi[104] to its port register) | top-r21-so1 |
+| Top hold at FF | slack at least 0 | +6.3 ps, func and shift | top-r21-so1 |
+| Top port-register skew | 30 ps | 21.7, 19.2 and 17.4 ps at SS, TT and FF (limit 47.05 ps in sign-off) | top-r21-so1 |
+| Top clock-pin slew at TT | 60 ps | 45.4 ps, 0 of 7,096 pins over | top-r21-so1 |
+| Top IR drop | 1.5% (top share of 3%) | VDD 1.19%, VSS 1.16% | top-r21-so1 |
+| Top electrical limits | slew 320 ps, tile inputs 45 ps, tile outputs 5 fF, a buffer at every port | 0 pins over at every corner; worst tile input 44.8 ps, worst tile output 4.81 fF at FF; every port buffered | top-r21-so1 |
+| Top routing, DRC, LVS | no open, short or class beyond a stock block's | pass | top-r21-so1 |
+| Top global route | no overflow | 0 on every layer | top-r21 |
+| Top detailed route | no violation | 0 after 10 passes (53 min), and 0 after 8 passes of the buffer ECO's route (41 min), 14 threads | top-r21 |
+| Power at TT on the workload | reported | 136.4 mW | top-r21-so1 |
+| Flat timing across the hierarchy | slack at least 0 | setup at SS -7.0 ps (miss) on two west inputs, whose budgets the flat session counts from a register 9.5 ps later than sign-off's; into the tiles +16.1 ps and out of them +44.6 ps at SS; hold +6.3 ps at FF in func and shift | `make flat-timing` in the clean run |
+| SLVT share | at most 28% of cells | 0.8% (1,740 of 220,967 cells, top and 16 tiles) | `make slvt-share` in the clean run |
+| Channels between tiles | at most 10 um | 8.208 um | top-r21 |
+| Tile cells | about 10,700 (specification section 1) | 10,720 placed | tile-r5 |
+| Top cells, own logic | 20,000 planned (cap 40,000) | 31,220 buffers and ties aside (sign-off size) | top-r21-so1 |
+| Whole design | about 220,500 cells (specification section 1) | 220,967 cells, top and 16 tiles | `make slvt-share` in the clean run |
+| Die outline | 394.416 x 213.84 um (specification 9.1) | 84,342 um2, goal met at both levels | top-r21-so1, tile-r5-so2 |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 100% (460 lines, 191 branches) | tile-r5-so2, top-r21-so1 |
+| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 18, top 30 and 18 | tile-r5-so2, top-r21-so1 |
+| Scan flush | every chain | tile 1 chain of 560 flops; top 20 chains, 16,050 flops with the tiles', longest 1,150; all pass | `make scan-flush` in the clean run |
+| Top scan chains | near 1,000 flops, at most 1,200 | 20 chains, longest 1,150, 0 broken | floorplan check of the final top-r21 layout |
+| Four-state reset | no control output unknown | pass | `make four-state` in the clean run |
 
 The tile is far below its planned size because its coefficient ROM stores Booth
 selects, so no array multiplier is built (runs/tile-taps.rst). Nothing was
@@ -82,50 +89,65 @@ added to reach the planned size.
 
 ## Open items
 
-Each miss stands in signoff/pending with its figure. The main ones are these:
+Each miss of the last sign-off stands in signoff/pending with its figure.
+The following items are open or were found on the way:
 
-- electrical (sign-off run top-r20-so1): place23716/A reads 337.5 ps at
-  SS against 320 ps. The buffer ECO (flow/pyxis_tr/eco_buffer.tcl) buffers
-  every pin over 304 ps and every tile output over 4.5 fF after the first
-  threshold-voltage ECO, then routes the whole design again; that new route
-  put this pin over the limit, and the second threshold-voltage ECO could
-  not mend it. A second round of the buffer ECO needs another whole route
-  (46 minutes) and was not run. The route stage buffers every tile output
-  over 4.0 fF on the first route estimate (commit 3206e87), since repair
-  leaves nets that a tile pin drives alone (top-r17: g_tile[6]
-  res_samples[26] at 5.565 fF); those buffers join no port region, which
-  left g_tile[14] scan_out at 6.343 fF in top-r19 and is mended only by the
-  ECO, where buffers join the region at their spot. An incremental route
-  of a buffer ECO did not converge on the top (265 violations after 24
-  passes, runs/top-r17.rst, section 7), so the ECO routes everything.
-- The tile views carry on-chip variation and the input slew since run
-  top-r16 (runs/top-r16.rst): write_timing_model drops every derate and
-  times inputs at 0 ps of slew, which left the views' setup 17 to 41 ps
-  short of flat timing. Flat timing of top-r17 now reads 3.4 ps below
-  sign-off at the worst path.
-- The top's repairs split nets above 32 loads (one BUFx10 on 114 loads read
-  348 ps extracted in top-r14), and bar the hold cells HB1xp67 and HB2xp67
-  outside hold repair (they were taken as wire repeaters 1,165 times in
-  top-r16). Cells on a scan input's way to a port register leave the port
-  regions before each legalization of the route stage; the session's
-  region rule still joins them at placement, and taking them out there
-  needs a new floorplan run.
-- The clock and timing ECOs that moved cells out of the chain
-  (eco_clock.tcl, eco.tcl) are removed: no build ran them. The leaf split
-  that the clock ECO was written for runs after the tree
-  (flow/pyxis_tr/clock_split.tcl), before any route.
-- The tile rebuilt on this machine from the inputs of tile-r3 signs off
-  with +4.2 ps of setup against +40.4 ps before (runs/tile-r4.rst); which
-  step moved it was not read.
-- The threshold-voltage ECO chooses its swaps in a session that extracts the
-  layout, and extraction rewrites the session's wires; a layout saved from
-  it lost 1,200 M2 wires and vias in the stream (run top-r14-so1). The ECO
-  therefore only lists its swaps, and a second session makes them on the
-  routed checkpoint. Trials of the ECO on placement estimates are not to be
-  trusted: a swap drops the estimated parasitics of the cell's nets.
-- Detailed routing of the top takes 50 minutes to 2 hours on 14 threads and
-  25 GB (runs top-r14, top-r13), so it cannot run beside a sign-off run or
-  a second route.
+- The route estimate reads less slew than extraction on long nets, since
+  OpenRCX puts a segment's coupling at one end and M6 bus wires couple 32%
+  more than the platform's values (runs/route-estimate.rst). Per-layer
+  values for the route stage are proposed there and not yet applied: a
+  change of the route stage needs a route of the whole top to judge. The
+  route stage still repairs at 30% below the limits, and the buffer ECO
+  mends what is left on the extracted route.
+- The buffer ECO (flow/pyxis_tr/eco_buffer.tcl, eco_buffer_apply.tcl,
+  eco_route.tcl) routes every wire again along the route stage's guides,
+  which takes as long as the first detailed route (about 50 minutes on 14
+  threads). An incremental route of its new nets alone stalls on wires
+  that the router may not move (runs/eco-route.rst). Its hold repair
+  places delay cells by their FF delay from the Liberty tables, not by a
+  timing query after each insertion.
+- Cells on a scan input's way to a port register join the port regions at
+  placement and leave them before each legalization of the route stage
+  (13 cells in the release run). The session's region rule is shared by
+  every stage from placement on, so taking them out at placement needs a
+  new placement of the top; their placement inside the regions was not
+  seen to cost timing in the runs since top-r17.
+- The top's repairs split nets above 32 loads and bar the hold cells
+  HB1xp67 and HB2xp67 outside hold repair and the ECO's own hold cells
+  (they were taken as wire repeaters 1,165 times in top-r16).
+- The threshold-voltage ECO and the buffer ECO choose their changes in a
+  session that extracts the layout, and extraction rewrites the session's
+  wires (a layout saved from it lost 1,200 M2 wires and vias in run
+  top-r14-so1). Each therefore lists its changes, and a second session
+  makes them on the routed checkpoint.
+- Detailed routing of the top takes about 50 minutes on 14 threads and
+  25 GB, so it cannot run beside a second route.
+- Flat timing (`make flat-timing`, run in `make signoff`) fails by -7.0
+  ps of setup at SS on two west inputs (west_xi[104] to its port
+  register). The constraints' helper counts the port budgets from the
+  register nearest the mean clock arrival of every register in the
+  session; with the tiles read as netlists their 8,960 internal registers
+  join that mean, so the budget counts from 511.9 ps where sign-off,
+  which times the tiles by their views, counts from 502.4 ps. Every path
+  inside the hierarchy passes (into the tiles +16.1 ps, out of them +44.6
+  ps at SS, hold +6.3 ps at FF). The check has not been changed to take
+  the block's own reference, so the miss stands.
+- The release's margins are small in places: setup +2.5 ps at SS on a
+  west input, a tile input at 44.8 ps against its 45 ps slew limit, and
+  a tile output at 4.81 fF against 5 fF (sign-off run top-r21-so1).
+- The clean run's top was built in one clone whose checkout moved forward
+  three times while it ran, each time before the stages that the change
+  feeds, and `make signoff` was started again twice over the same build
+  (runs/top-r21.rst, section 1). No stage was built twice; a build of the
+  release commit from an empty folder was not made.
+- The hand-off check compares its timing with figures from the same
+  OpenSTA, checks the GDS only by its top cell, outline and tile copies,
+  and some of its items were not seen to fail (link, parasitics, WNS and
+  TNS comparisons, the time-out path). The resolved SDC of each corner
+  holds one value a port, valid at that corner only. Liberty views list
+  VDD and VSS as plain pins.
+- The static drop budget is shared as 1.5% for the tile and 1.5% for the
+  top out of 3% a rail; no share is held back for the chip's own grid.
 - Until run top-r9, flat synthesis merged the four segment copies of the
   phase, valid and preamble registers into segment 0's, so one register
   drove the window shifters of the whole die. Synthesis now keeps them.
