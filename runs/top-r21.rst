@@ -134,7 +134,9 @@ Wire (um)                          813,378             816,935
 The worst setup path is a west input, west_xi[104] to its port register,
 whose budget counts from the port registers' mean clock arrival; the worst
 hold path is the phase-cache scan path entry_phase[8] QN to
-entry_stamp[15] SI. The record check passed against top-r20's figures.
+entry_stamp[15] SI. The record check passed against top-r20's figures,
+and a further run with ``--record`` on the same build (SIGNOFF PASS, 29
+checks and record) wrote top-r21's figures to runs/signoff.csv.
 
 7. Own checks
 =============
