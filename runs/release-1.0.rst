@@ -74,6 +74,6 @@ these:
   the buffer ECO mends what the route stage leaves.
 - The margins are small: setup +2.5 ps, a tile input at 44.8 ps against
   45 ps, a tile output at 4.81 fF against 5 fF.
-- The clean run's clone moved forward three times while it ran, and
+- The clean run's clone moved forward five times while it ran, and
   ``make signoff`` was started again twice over the same build
   (runs/top-r21.rst, section 1).

@@ -15,7 +15,7 @@ tile is tile-r5: the clean run rebuilt it with a final DEF equal to
 tile-r5's (md5 3c9119e6), and its sign-off passed the record check against
 tile-r5's figures (SIGNOFF PASS, 28 checks).
 
-While the top was being built, the clone was fast-forwarded three times,
+While the top was being built, the clone was fast-forwarded five times,
 each time before the first stage that the change feeds had started, so
 that every stage ran with the inputs of the last commit:
 
@@ -26,11 +26,13 @@ Time       Commit       Change                                               Run
 23:30      3ad525e      buffer ECO mends hold misses with delay cells        10_routed
 23:31      5dccd7e      hold margin of the ECO by round                      10_routed
 00:27      3f99f1e      path ends read before setup queries (see below)      none (restart)
+01:53      b8b9a0e      pending row removed; report tags of the ECO rounds    none (restart)
 =========  ===========  ===================================================  ========================
 
 Each change touches only flow/pyxis_tr/eco_buffer.tcl,
 eco_buffer_apply.tcl and the ECO section of flow/pyxis_tr/settings.tcl,
-besides records. The settings of each stage up to the detailed route are
+besides records, and the last one signoff/pending and the report tags
+that rules.mk passes to the ECO rounds. The settings of each stage up to the detailed route are
 written out by section, and their stamps did not change.
 
 The first ``make signoff`` stopped in 12_eco_route with SIGSEGV in

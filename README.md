@@ -136,7 +136,7 @@ The following items are open or were found on the way:
   west input, a tile input at 44.8 ps against its 45 ps slew limit, and
   a tile output at 4.81 fF against 5 fF (sign-off run top-r21-so1).
 - The clean run's top was built in one clone whose checkout moved forward
-  three times while it ran, each time before the stages that the change
+  five times while it ran, each time before the stages that the change
   feeds, and `make signoff` was started again twice over the same build
   (runs/top-r21.rst, section 1). No stage was built twice; a build of the
   release commit from an empty folder was not made.
