@@ -2,9 +2,9 @@
 .. eco-route.rst  Route of a buffer ECO on the routed top
 .. ============================================================================
 
-==========================================
+===========================================
 eco-route: Route of a Buffer ECO on the Top
-==========================================
+===========================================
 
 1. Runs
 =======

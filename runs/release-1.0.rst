@@ -38,8 +38,12 @@ Both verdict lines of that run were::
 
 ``signoff run --release`` on the same build gave::
 
-RELEASE_   SIGNOFF PASS pyxis_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pyxis_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS pyxis_tr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile's release run was made on the clean run's build at commit 83faf24
+and the top's at b8b9a0e; their excerpts are runs/tile-r5-release.txt and
+runs/top-r21-release.txt.
 
 3. Hand-off
 ===========
