@@ -45,7 +45,8 @@ mkdir -p $(4); \
 status=0; \
 MODE=$(1) CORNER=$(2) SDC=$(3) REPORTS=$(4) CLOCKS=$(FLAT_CLOCKS) \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-  TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) TILE_SPEF=$(FLAT_TILE_SPEF_$(2)) $(5) \
+  TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) TILE_SPEF=$(FLAT_TILE_SPEF_$(2)) \
+  REFERENCE_SDC=$(FLAT_TOP_SIGNOFF)/timing/$(1)/$(2)/effective.sdc $(5) \
   $(CHECK_STA) scripts/flat_timing.tcl > $(4)/sta.log 2>&1 || status=1; \
 grep -E '^(PASS|FAIL)' $(4)/sta.log || true; \
 if ! grep -q '^CHECK' $(4)/sta.log; then \
@@ -88,13 +89,15 @@ endef
 # The tight case raises the clock margins beyond any slack. The bare case
 # gives every tile copy parasitics for its clock port alone. The missing and
 # unlinked cases name a netlist that is not there and leave pyxis_tile
-# undefined.
+# undefined. The reference case names a sign-off SDC whose budgets count
+# from another register.
 flat-timing-bad:
 	@mkdir -p $(FLAT_BAD)
 	$(call flat_bad,missing,inputs,TOP_NETLIST=$(FLAT_BAD)/missing.v)
 	$(call flat_bad,unlinked,link,TILE_NETLIST=$(FLAT_TOP_NETLIST))
 	$(call flat_bad,tight,setup hold,,tests/cases/flat_timing_tight.sdc)
 	$(call flat_bad,bare,parasitics,TILE_SPEF=tests/cases/flat_timing_clock_only.spef)
+	$(call flat_bad,reference,reference,REFERENCE_SDC=tests/cases/flat_timing_reference.sdc)
 
 # ============================================================================
 # SLVT share

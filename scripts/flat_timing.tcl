@@ -147,8 +147,93 @@ foreach tile $tiles {
 if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
 }
-if {[catch {read_sdc $sdc} message]} {
+
+# The port budgets count from the mean clock arrival at the registers, and
+# the sign-off helper that the SDC sources leaves the registers of hardened
+# blocks out of that mean: it finds them by their LEF masters, at the top's
+# sign-off in openroad. sta reads no LEF, so here the tiles' 8,960 registers
+# joined the mean (511.9 against sign-off's 502.4 ps at SS, run top-r21) and
+# moved every port budget by the difference. Once the helper is read, its
+# register list leaves out the pins inside the tiles, so the flat session
+# times the budgets that the top was signed off with; the reference pins
+# that it picks are compared with sign-off's below.
+set tile_prefixes {}
+foreach tile $tiles {
+  lappend tile_prefixes "[get_full_name $tile]/"
+}
+set helper_filtered 0
+proc filter_tile_registers {command code result operation} {
+  global helper_filtered
+  set file [lindex $command end]
+  if {$code != 0 || [file tail $file] ne "sdc.tcl" || [info commands ::clock_arrival::latencies] eq ""} {
+    return
+  }
+  if {[info commands ::clock_arrival::all_latencies] ne ""} {
+    rename ::clock_arrival::all_latencies {}
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set kept {}
+    dict for {clock pins} [all_latencies $skip] {
+      dict for {pin corners} $pins {
+        set name [sta::get_full_name $pin]
+        set inside 0
+        foreach prefix $::tile_prefixes {
+          if {[string first $prefix $name] == 0} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          dict set kept $clock $pin $corners
+        }
+      }
+    }
+    return $kept
+  }
+  incr helper_filtered
+}
+trace add execution source leave filter_tile_registers
+set sdc_failed [catch {read_sdc $sdc} message]
+trace remove execution source leave filter_tile_registers
+if {$sdc_failed} {
   stop constraints "$sdc: $message"
+}
+if {$clocks eq "propagated" && $helper_filtered == 0} {
+  stop reference "$sdc did not source the sign-off helper, so the budget reference could not be restricted to the top's registers"
+}
+
+# Each budget's reference pin, as sign-off's effective SDC for this mode and
+# corner names it, against the pin that this session picked.
+if {$clocks eq "propagated"} {
+  set reference_sdc $::env(REFERENCE_SDC)
+  if {![file readable $reference_sdc]} {
+    stop reference "sign-off's effective SDC $reference_sdc is missing"
+  }
+  set signed {}
+  set handle [open $reference_sdc]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {set_input_delay .*-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      dict set signed $clock $pin 1
+    }
+  }
+  close $handle
+  set picked {}
+  foreach key [array names ::clock_arrival::chosen] {
+    regexp {^([^,]+),(.*)$} $key -> clock pin
+    dict set picked $clock $pin 1
+  }
+  set same [expr {[dict size $signed] > 0}]
+  set described {}
+  foreach clock [lsort [dict keys [dict merge $signed $picked]]] {
+    set ours   [expr {[dict exists $picked $clock] ? [lsort [dict keys [dict get $picked $clock]]] : {}}]
+    set theirs [expr {[dict exists $signed $clock] ? [lsort [dict keys [dict get $signed $clock]]] : {}}]
+    if {$ours ne $theirs} {
+      set same 0
+    }
+    lappend described "$clock at $ours (sign-off: $theirs)"
+  }
+  report_item $same reference "budget reference pins [join $described {; }]"
 }
 if {$clocks eq "propagated"} {
   foreach clock [all_clocks] {
