@@ -131,10 +131,12 @@ following table.
        tiles and +65.9 ps into them at FF. Sign-off run top-r20-so1, after
        the buffer ECO's new route, reads 15.7, 12.0 and 10.0 ps and hold
        +7.4 ps at FF; flat timing gives +8.4 ps of hold out of the tiles.
-       Sign-off run top-r21-so1 of the release, in the clean ``make
-       signoff``, reads 21.7, 19.2 and 17.4 ps and hold +6.3 ps at FF;
-       flat timing gives +10.3 ps of hold out of the tiles at FF and fails
-       setup at SS on two west inputs only (README, Open items).
+       Sign-off run top-r21-so1 of release 1.0 reads 21.7, 19.2 and 17.4
+       ps and hold +6.3 ps at FF. Sign-off run top-r22-so1, in ``make
+       signoff`` from an empty build folder with the layout rebuilt equal,
+       reads the same; flat timing, with the port budgets counted from the
+       top's registers as in sign-off (runs/flat-timing.rst), gives +10.3
+       ps of hold out of the tiles at FF and +2.5 ps of setup at SS.
    * - R9
      - A slot change back to the same source raised no ``east_slot_start``.
      - minor
@@ -171,9 +173,10 @@ following table.
        registers into segment 0's, so the phase crossed the whole die on
        the window stage. With the copies kept, setup at SS met at placement
        (+0.05 ps, run top-r10, die 394.4 um wide). On the routed top of
-       the release (sign-off run top-r21-so1) setup at SS is +2.5 ps, with
-       the worst path at a west input (west_xi[104] to its port register);
-       the trip stages' own paths were not listed one by one.
+       the release (sign-off runs top-r21-so1 and top-r22-so1) setup at SS
+       is +2.5 ps, with the worst path at a west input (west_xi[104] to its
+       port register); the trip stages' own paths were not listed one by
+       one.
    * - S1
      - After a compute reset in slot 16 and a frame shorter than 32 slots, the
        strobe with ``slot_frame`` loaded the prefetched entry of slot 16's

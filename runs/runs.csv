@@ -83,3 +83,7 @@ top-r21-eco,a819e9e,pyxis_tr,threshold-voltage ECO on the extracted route (59 sw
 top-r21-eco-route,3f99f1e,pyxis_tr,buffer ECO round 1 (13 buffers and 3 hold delay cells) routed along the kept guides (0 violations after 8 passes; 2439 s; 14 threads),6.8,0.0,6.3,0,0,-,-,-,-
 top-r21-eco2,3f99f1e,pyxis_tr,buffer ECO round 2 lists nothing; threshold-voltage ECO makes no swap,6.8,0.0,6.3,0,0,-,-,-,-
 top-r21-so1,b8b9a0e,pyxis_tr,signed-off figures in the clean make signoff (signoff run top-r21-so1),2.5,0.0,6.3,0,0,6913.4,49447,0.8,61.2
+flat-r21,125a0a9,pyxis_tr,flat timing on the sign-off netlists of top-r21 and tile-r5 with the budget reference of the top's registers (func SS; reference pins equal sign-off's),2.5,0.0,6.3,-,-,-,-,-,-
+tile-r5-so3,125a0a9,pyxis_tile,make signoff from an empty build folder (run top-r22): final DEF equal to tile-r5's; SIGNOFF PASS,22.2,0.0,14.7,0,0,1455.1,-,-,-
+top-r22-groute,125a0a9,pyxis_tr,make signoff from an empty build folder: global route DEF and guides equal to top-r21's (1578 s),12.5,0.0,-11.3,0,-,-,-,-,-
+top-r22-so1,125a0a9,pyxis_tr,make signoff from an empty build folder: final DEF and GDS equal to top-r21's; SIGNOFF PASS; every own check passes,2.5,0.0,6.3,0,0,6913.4,49447,0.8,61.2

@@ -14,24 +14,26 @@ phase cache at the slot strobe. It is built as 16 copies of one hardened tile
 `pyxis_tile` around a spine, timing loop, phase cache and AHB-Lite registers in
 the top `pyxis_tr`.
 
-![Routed top, run top-r21](runs/pyxis_tr_final.png)
+![Routed top, run top-r21 (rebuilt equal in run top-r22)](runs/pyxis_tr_final.png)
 
-Version: release 1.0, tag `v1.0` (runs/release-1.0.rst). Its build inputs are
-those of commit b8b9a0e, on which the clean run's last `make signoff` ran;
-the commits after it change documents and records only.
+Version: release 1.0.1, tag `v1.0.1` (runs/release-1.0.1.rst). Its layouts
+are those of release 1.0 (tag `v1.0`, runs/release-1.0.rst), rebuilt equal;
+it corrects the flat timing check (runs/flat-timing.rst). Its build inputs
+are those of commit 125a0a9, on which the last `make signoff` ran; the
+commits after it change documents and records only.
 
-The tile `pyxis_tile` (run tile-r5) and the top `pyxis_tr` (run top-r21)
-each give **SIGNOFF PASS** in one `make signoff` of a fresh clone
-(runs/top-r21.rst, section 1, and runs/signoff-clean.txt). Of the
-project's own checks in that run, scan flush, four-state reset, the
-floorplan and scan rules, SLVT share and utilization pass, and **flat
-timing fails** by 7.0 ps of setup at SS on two west inputs (see Open
-items). The top's sign-off reads setup +2.5 ps at SS, hold
-+6.3 ps at FF, no pin over a slew or capacitance limit, port-register skew
-21.7 ps at SS, clock-pin slew 45.4 ps at TT and a static drop of 1.19% on
-VDD. The tile's reads setup +22.2 ps and hold +14.7 ps. `signoff run
---release` passes at both levels (runs/release-1.0.rst). signoff/pending is
-empty.
+The tile `pyxis_tile` (run tile-r5) and the top `pyxis_tr` (run top-r22)
+each give **SIGNOFF PASS** in one `make signoff` of a fresh clone of commit
+125a0a9 into an empty build folder, and every own check in that run passes:
+8 passed, 0 failed (runs/top-r22.rst and runs/signoff-clean.txt). The run
+rebuilt the tile's and the top's final layouts equal to those of runs
+tile-r5 and top-r21 (final DEF and GDS). The top's sign-off reads setup
++2.5 ps at SS, hold +6.3 ps at FF, no pin over a slew or capacitance
+limit, port-register skew 21.7 ps at SS, clock-pin slew 45.4 ps at TT and
+a static drop of 1.19% on VDD. The tile's reads setup +22.2 ps and hold
++14.7 ps. Flat timing across the hierarchy reads the top's +2.5 ps of
+setup at SS and +6.3 ps of hold at FF. `signoff run --release` passes at
+both levels (runs/release-1.0.1.rst). signoff/pending is empty.
 
 The RTL is frozen at commit f0dabfd. Its last change, the carry-save error
 sums, came from run top-r8. The routed tile is shown in
@@ -50,38 +52,39 @@ named layout.
 | West-to-east latency | at most 15 cycles, constant | 6, spread 0 in every run | bench, all 12 runs, 1332e36 |
 | Recall-to-apply | at most 7 cycles | 6 | bench, 1332e36 |
 | Bit-exact against the model | every output bit | 0 mismatches | bench `test=trace`, 1332e36 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | tile-r5-so2 in the clean run, b8b9a0e |
-| Tile setup at SS, signed off | slack at least 0 | +22.2 ps | tile-r5-so2 |
-| Tile hold at FF, signed off | slack at least 0 | +14.7 ps | tile-r5-so2 |
-| Tile port-register skew | 30 ps | 13.6 ps at SS | tile-r5-so2 |
-| Tile clock-pin slew at TT | 60 ps | 18.4 ps | tile-r5-so2 |
-| Tile IR drop | 1.5% (tile share of 3%) | VDD 0.22%, VSS 0.20% | tile-r5-so2 |
-| Tile utilization | 58% | 58.9% (final, fill apart) | tile-r5-so2 |
-| Tile DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | tile-r5-so2 |
-| Tile repeatability | equal results from equal inputs | final DEF equal in two builds (md5 3c9119e6) | tile-r5, clean run (runs/tile-repeat.rst) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | top-r21-so1 in the clean run, b8b9a0e |
-| Top setup at SS | slack at least 0 | +2.5 ps (west_xi[104] to its port register) | top-r21-so1 |
-| Top hold at FF | slack at least 0 | +6.3 ps, func and shift | top-r21-so1 |
-| Top port-register skew | 30 ps | 21.7, 19.2 and 17.4 ps at SS, TT and FF (limit 47.05 ps in sign-off) | top-r21-so1 |
-| Top clock-pin slew at TT | 60 ps | 45.4 ps, 0 of 7,096 pins over | top-r21-so1 |
-| Top IR drop | 1.5% (top share of 3%) | VDD 1.19%, VSS 1.16% | top-r21-so1 |
-| Top electrical limits | slew 320 ps, tile inputs 45 ps, tile outputs 5 fF, a buffer at every port | 0 pins over at every corner; worst tile input 44.8 ps, worst tile output 4.81 fF at FF; every port buffered | top-r21-so1 |
-| Top routing, DRC, LVS | no open, short or class beyond a stock block's | pass | top-r21-so1 |
-| Top global route | no overflow | 0 on every layer | top-r21 |
-| Top detailed route | no violation | 0 after 10 passes (53 min), and 0 after 8 passes of the buffer ECO's route (41 min), 14 threads | top-r21 |
-| Power at TT on the workload | reported | 136.4 mW | top-r21-so1 |
-| Flat timing across the hierarchy | slack at least 0 | setup at SS -7.0 ps (miss) on two west inputs, whose budgets the flat session counts from a register 9.5 ps later than sign-off's; into the tiles +16.1 ps and out of them +44.6 ps at SS; hold +6.3 ps at FF in func and shift | `make flat-timing` in the clean run |
-| SLVT share | at most 28% of cells | 0.8% (1,740 of 220,967 cells, top and 16 tiles) | `make slvt-share` in the clean run |
-| Channels between tiles | at most 10 um | 8.208 um | top-r21 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | tile-r5-so3 in run top-r22, 125a0a9 |
+| Tile setup at SS, signed off | slack at least 0 | +22.2 ps | tile-r5-so3 |
+| Tile hold at FF, signed off | slack at least 0 | +14.7 ps | tile-r5-so3 |
+| Tile port-register skew | 30 ps | 13.6 ps at SS | tile-r5-so3 |
+| Tile clock-pin slew at TT | 60 ps | 18.4 ps | tile-r5-so3 |
+| Tile IR drop | 1.5% (tile share of 3%) | VDD 0.22%, VSS 0.20% | tile-r5-so3 |
+| Tile utilization | 58% | 58.9% (final, fill apart) | tile-r5-so3 |
+| Tile DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | tile-r5-so3 |
+| Tile repeatability | equal results from equal inputs | final DEF equal in three builds (md5 3c9119e6) | tile-r5, runs top-r21 and top-r22 (runs/tile-repeat.rst) |
+| Top repeatability | equal results from equal inputs | synthesis netlist, placement and tree checkpoints, global route DEF and guides, final DEF and GDS equal in two builds (final DEF md5 e97c05c4) | top-r21, top-r22 (runs/top-r22.rst) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | top-r22-so1, 125a0a9 |
+| Top setup at SS | slack at least 0 | +2.5 ps (west_xi[104] to its port register) | top-r22-so1 |
+| Top hold at FF | slack at least 0 | +6.3 ps, func and shift | top-r22-so1 |
+| Top port-register skew | 30 ps | 21.7, 19.2 and 17.4 ps at SS, TT and FF (limit 47.05 ps in sign-off) | top-r22-so1 |
+| Top clock-pin slew at TT | 60 ps | 45.4 ps, 0 of 7,096 pins over | top-r22-so1 |
+| Top IR drop | 1.5% (top share of 3%) | VDD 1.19%, VSS 1.16% | top-r22-so1 |
+| Top electrical limits | slew 320 ps, tile inputs 45 ps, tile outputs 5 fF, a buffer at every port | 0 pins over at every corner; worst tile input 44.8 ps, worst tile output 4.81 fF at FF; every port buffered | top-r22-so1 |
+| Top routing, DRC, LVS | no open, short or class beyond a stock block's | pass | top-r22-so1 |
+| Top global route | no overflow | 0 on every layer | top-r22 (equal to top-r21) |
+| Top detailed route | no violation | 0 after 10 passes (53 min), and 0 after 8 passes of the buffer ECO's route (41 min), 14 threads | top-r22 (equal to top-r21) |
+| Power at TT on the workload | reported | 136.4 mW | top-r22-so1 |
+| Flat timing across the hierarchy | slack at least 0 | setup +2.5 ps at SS (func), budget reference pins equal sign-off's; into the tiles +16.1 ps and out of them +44.6 ps at SS; hold +6.3 ps at FF in func and shift | `make flat-timing` in run top-r22 |
+| SLVT share | at most 28% of cells | 0.8% (1,740 of 220,967 cells, top and 16 tiles) | `make slvt-share` in run top-r22 |
+| Channels between tiles | at most 10 um | 8.208 um | top-r22 |
 | Tile cells | about 10,700 (specification section 1) | 10,720 placed | tile-r5 |
-| Top cells, own logic | 20,000 planned (cap 40,000) | 31,220 buffers and ties aside (sign-off size) | top-r21-so1 |
-| Whole design | about 220,500 cells (specification section 1) | 220,967 cells, top and 16 tiles | `make slvt-share` in the clean run |
-| Die outline | 394.416 x 213.84 um (specification 9.1) | 84,342 um2, goal met at both levels | top-r21-so1, tile-r5-so2 |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 100% (460 lines, 191 branches) | tile-r5-so2, top-r21-so1 |
-| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 18, top 30 and 18 | tile-r5-so2, top-r21-so1 |
-| Scan flush | every chain | tile 1 chain of 560 flops; top 20 chains, 16,050 flops with the tiles', longest 1,150; all pass | `make scan-flush` in the clean run |
-| Top scan chains | near 1,000 flops, at most 1,200 | 20 chains, longest 1,150, 0 broken | floorplan check of the final top-r21 layout |
-| Four-state reset | no control output unknown | pass | `make four-state` in the clean run |
+| Top cells, own logic | 20,000 planned (cap 40,000) | 31,220 buffers and ties aside (sign-off size) | top-r22-so1 |
+| Whole design | about 220,500 cells (specification section 1) | 220,967 cells, top and 16 tiles | `make slvt-share` in run top-r22 |
+| Die outline | 394.416 x 213.84 um (specification 9.1) | 84,342 um2, goal met at both levels | top-r22-so1, tile-r5-so3 |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 100% (460 lines, 191 branches) | tile-r5-so3, top-r22-so1 |
+| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 18, top 30 and 18 | tile-r5-so3, top-r22-so1 |
+| Scan flush | every chain | tile 1 chain of 560 flops; top 20 chains, 16,050 flops with the tiles', longest 1,150; all pass | `make scan-flush` in run top-r22 |
+| Top scan chains | near 1,000 flops, at most 1,200 | 20 chains, longest 1,150, 0 broken | floorplan check of the final top-r22 layout |
+| Four-state reset | no control output unknown | pass | `make four-state` in run top-r22 |
 
 The tile is far below its planned size because its coefficient ROM stores Booth
 selects, so no array multiplier is built (runs/tile-taps.rst). Nothing was
@@ -122,24 +125,19 @@ The following items are open or were found on the way:
   makes them on the routed checkpoint.
 - Detailed routing of the top takes about 50 minutes on 14 threads and
   25 GB, so it cannot run beside a second route.
-- Flat timing (`make flat-timing`, run in `make signoff`) fails by -7.0
-  ps of setup at SS on two west inputs (west_xi[104] to its port
-  register). The constraints' helper counts the port budgets from the
-  register nearest the mean clock arrival of every register in the
-  session; with the tiles read as netlists their 8,960 internal registers
-  join that mean, so the budget counts from 511.9 ps where sign-off,
-  which times the tiles by their views, counts from 502.4 ps. Every path
-  inside the hierarchy passes (into the tiles +16.1 ps, out of them +44.6
-  ps at SS, hold +6.3 ps at FF). The check has not been changed to take
-  the block's own reference, so the miss stands.
+- The route stage ends at -11.3 ps of hold at FF on a phase-cache scan
+  path: its last electrical repair is followed by a new global route of
+  every net and no hold repair (runs/top-r22.rst, section 4). The first
+  buffer-ECO round mends it with a delay cell; the route stage itself was
+  not changed.
 - The release's margins are small in places: setup +2.5 ps at SS on a
   west input, a tile input at 44.8 ps against its 45 ps slew limit, and
-  a tile output at 4.81 fF against 5 fF (sign-off run top-r21-so1).
-- The clean run's top was built in one clone whose checkout moved forward
-  five times while it ran, each time before the stages that the change
-  feeds, and `make signoff` was started again twice over the same build
-  (runs/top-r21.rst, section 1). No stage was built twice; a build of the
-  release commit from an empty folder was not made.
+  a tile output at 4.81 fF against 5 fF (sign-off run top-r22-so1).
+- Both clean builds were made on this machine; a build on another machine
+  was not made.
+- The buffer ECO's checkpoints are named by what the next stage does:
+  12_eco_route holds the buffered, unrouted layout that eco_route.tcl
+  routes into 12_eco_buffer (flow/pyxis_tr/rules.mk, eco_round).
 - The hand-off check compares its timing with figures from the same
   OpenSTA, checks the GDS only by its top cell, outline and tile copies,
   and some of its items were not seen to fail (link, parasitics, WNS and
