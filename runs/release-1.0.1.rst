@@ -47,7 +47,9 @@ Both verdict lines of that run were::
 gave::
 
    SIGNOFF PASS pyxis_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-   TOP_RELEASE_VERDICT
+   SIGNOFF PASS pyxis_tr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The check lists of both release runs are in runs/top-r22-release.txt.
 
 3. Hand-off
 ===========
