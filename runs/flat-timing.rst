@@ -24,13 +24,13 @@ register in block_samples). Every path across the tile boundary passed
 
 The top's port budgets count from the register nearest the mean clock
 arrival (constraints/pyxis_tr/ports.sdc, ``at_mean_arrival`` of the
-sign-off helper that the SDC sources). The helper leaves the registers
+file /opt/signoff/sdc.tcl that the SDC sources). sdc.tcl leaves the registers
 of hardened blocks out of that mean, and finds those blocks by their LEF
 masters in the openroad database. The top's sign-off runs in openroad with
 the tiles as macros, so its mean counts the top's own registers alone.
 
 The flat check runs in sta, with the tiles read as netlists. sta has no
-database, so the helper found no block, and the 8,960 registers inside
+database, so sdc.tcl found no block, and the 8,960 registers inside
 the tiles joined the mean, whose clock arrives later than the top's
 registers. The budgets then counted from another register, 9.5 ps later
 at SS (511.9 against 502.4 ps), and every input budget was 9.5 ps shorter
@@ -41,11 +41,11 @@ difference between the two references, not a path that the views hide.
 3. Fix
 ======
 
-scripts/flat_timing.tcl (commit 125a0a9) restricts the helper's register
-list to the top's own registers: when the SDC has sourced the helper, the
-session wraps the helper's list of register clock pins and leaves out
-every pin inside one of the 16 tile instances. The helper itself is not
-changed. A session whose SDC does not source the helper stops with FAIL
+scripts/flat_timing.tcl (commit 125a0a9) restricts sdc.tcl's register
+list to the top's own registers: when the SDC has sourced sdc.tcl, the
+session wraps sdc.tcl's list of register clock pins and leaves out
+every pin inside one of the 16 tile instances. sdc.tcl itself is not
+changed. A session whose SDC does not source sdc.tcl stops with FAIL
 ``reference``.
 
 Each session then compares the reference pins that it picked with those

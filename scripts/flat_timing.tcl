@@ -149,11 +149,11 @@ if {$clocks eq "propagated"} {
 }
 
 # The port budgets count from the mean clock arrival at the registers, and
-# the sign-off helper that the SDC sources leaves the registers of hardened
+# signoff's sdc.tcl, which the SDC sources, leaves the registers of hardened
 # blocks out of that mean: it finds them by their LEF masters, at the top's
 # sign-off in openroad. sta reads no LEF, so here the tiles' 8,960 registers
 # joined the mean (511.9 against sign-off's 502.4 ps at SS, run top-r21) and
-# moved every port budget by the difference. Once the helper is read, its
+# moved every port budget by the difference. Once sdc.tcl is read, its
 # register list leaves out the pins inside the tiles, so the flat session
 # times the budgets that the top was signed off with; the reference pins
 # that it picks are compared with sign-off's below.
@@ -161,9 +161,9 @@ set tile_prefixes {}
 foreach tile $tiles {
   lappend tile_prefixes "[get_full_name $tile]/"
 }
-set helper_filtered 0
+set registers_filtered 0
 proc filter_tile_registers {command code result operation} {
-  global helper_filtered
+  global registers_filtered
   set file [lindex $command end]
   if {$code != 0 || [file tail $file] ne "sdc.tcl" || [info commands ::clock_arrival::latencies] eq ""} {
     return
@@ -191,7 +191,7 @@ proc filter_tile_registers {command code result operation} {
     }
     return $kept
   }
-  incr helper_filtered
+  incr registers_filtered
 }
 trace add execution source leave filter_tile_registers
 set sdc_failed [catch {read_sdc $sdc} message]
@@ -199,8 +199,8 @@ trace remove execution source leave filter_tile_registers
 if {$sdc_failed} {
   stop constraints "$sdc: $message"
 }
-if {$clocks eq "propagated" && $helper_filtered == 0} {
-  stop reference "$sdc did not source the sign-off helper, so the budget reference could not be restricted to the top's registers"
+if {$clocks eq "propagated" && $registers_filtered == 0} {
+  stop reference "$sdc did not source signoff's sdc.tcl, so the budget reference could not be restricted to the top's registers"
 }
 
 # Each budget's reference pin, as sign-off's effective SDC for this mode and
