@@ -12,8 +12,13 @@ Release 1.0.1 of Pyxis-TR
 Release 1.0.1 is the commit tagged ``v1.0.1``, named in the README. Its
 build inputs are those of commit 125a0a9, on which ``make signoff`` ran
 from an empty build folder in a fresh clone (run top-r22,
-runs/top-r22.rst). The commits after 125a0a9 change only documents and
-records.
+runs/top-r22.rst). The commits after 125a0a9 change documents and
+records, and the comments, messages and one variable name of
+scripts/flat_timing.tcl (commit 9183aef). ``make flat-timing`` and ``make
+flat-timing-bad`` at 9183aef, on the sign-off folders of run top-r22,
+passed with the same figures (setup +2.5 ps at SS, hold +6.3 ps at FF),
+and the five bad cases failed as expected. ``.ci/run`` on a clean clone of
+9183aef with an empty HOME: 8 passed, 0 failed, in 613 s.
 
 Against release 1.0 (runs/release-1.0.rst) one own check changed: flat
 timing counts the port budgets from the top's registers, as sign-off

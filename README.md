@@ -19,8 +19,10 @@ the top `pyxis_tr`.
 Version: release 1.0.1, tag `v1.0.1` (runs/release-1.0.1.rst). Its layouts
 are those of release 1.0 (tag `v1.0`, runs/release-1.0.rst), rebuilt equal;
 it corrects the flat timing check (runs/flat-timing.rst). Its build inputs
-are those of commit 125a0a9, on which the last `make signoff` ran; the
-commits after it change documents and records only.
+are those of commit 125a0a9, on which the last `make signoff` ran. The
+commits after it change documents and records, and the comments and
+messages of the flat timing check (9183aef), which was run again with its
+bad cases on that run's build and passed with the same figures.
 
 The tile `pyxis_tile` (run tile-r5) and the top `pyxis_tr` (run top-r22)
 each give **SIGNOFF PASS** in one `make signoff` of a fresh clone of commit
