@@ -44,6 +44,25 @@ module pyxis_ahb_slave (
   state_t next_state;
 
   // --------------------------------------------------------------------------
+  // Compute reset, as seen on fabric_clk
+  // --------------------------------------------------------------------------
+
+  // fabric_compute_reset_n is cleared asynchronously by rst_n. It is sampled
+  // here through a 2-flop synchronizer, and every decision of the slave takes
+  // the synchronizer's output, so that all bits of the state, the request and
+  // the address registers see one settled value. The synchronizer has no
+  // reset, so that a fabric reset alone leaves the view of the compute reset
+  // as it is.
+  logic compute_ready;
+
+  sync_cell u_compute_reset_sync (
+    .clk     (fabric_clk),
+    .reset_n (1'b1),
+    .d       (fabric_compute_reset_n),
+    .q       (compute_ready)
+  );
+
+  // --------------------------------------------------------------------------
   // Address phase
   // --------------------------------------------------------------------------
 
@@ -54,7 +73,7 @@ module pyxis_ahb_slave (
 
   assign ready_state    = state == IDLE || state == DONE || state == ERROR_SECOND;
   assign taken          = ready_state & hsel & htrans[1] & hready;
-  assign transfer_bad   = hsize != 3'b010 || haddr[1:0] != 2'b00 || !fabric_compute_reset_n;
+  assign transfer_bad   = hsize != 3'b010 || haddr[1:0] != 2'b00 || !compute_ready;
   assign transfer_start = taken & !transfer_bad;
 
   logic [9:0]  transfer_address;
@@ -86,11 +105,11 @@ module pyxis_ahb_slave (
   logic launch;
   logic finish;
 
-  assign launch = state == REQUEST && fabric_compute_reset_n && !request && !acknowledge_seen;
+  assign launch = state == REQUEST && compute_ready && !request && !acknowledge_seen;
   assign finish = state == REQUEST && request && acknowledge_seen;
 
   always_ff @(posedge fabric_clk) begin
-    if (!fabric_reset_n || !fabric_compute_reset_n) begin
+    if (!fabric_reset_n || !compute_ready) begin
       request <= 1'b0;
     end else if (launch) begin
       request <= 1'b1;
@@ -134,14 +153,14 @@ module pyxis_ahb_slave (
         end
       end
       CAPTURE: begin
-        if (!fabric_compute_reset_n) begin
+        if (!compute_ready) begin
           next_state = ERROR_FIRST;
         end else begin
           next_state = REQUEST;
         end
       end
       REQUEST: begin
-        if (!fabric_compute_reset_n) begin
+        if (!compute_ready) begin
           next_state = ERROR_FIRST;
         end else if (finish) begin
           next_state = DONE;

@@ -210,10 +210,12 @@ module pyxis_register_bank (
     endcase
   end
 
+  // No reset: the fabric side completes a read whose acknowledge it has seen
+  // until its synchronized view of the compute reset falls, so a compute
+  // reset must leave the data of a read already applied in place. The
+  // four-phase handshake applies no access while the fabric side samples it.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      read_data <= '0;
-    end else if (apply && !access_write) begin
+    if (apply && !access_write) begin
       read_data <= read_value;
     end
   end

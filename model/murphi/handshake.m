@@ -19,7 +19,7 @@ const
   RESET_LENGTH_KEPT  : true;
 
   OKAY_WAIT_LIMIT    : 12;
-  WAIT_LIMIT         : 13;
+  WAIT_LIMIT         : 14;
 
   TAGS               : 4;
   NO_TRANSFER        : 4;
@@ -53,6 +53,7 @@ var
   compute_reset     : synchronizer_t;
   fabric_reset      : synchronizer_t;
   compute_view      : synchronizer_t;
+  compute_seen      : synchronizer_t;
   reset_clk_steps   : reset_clk_t;
   reset_view_steps  : reset_view_t;
   fabric_reset_steps : fabric_reset_t;
@@ -155,7 +156,7 @@ end;
 
 function launch_enabled() : boolean;
 begin
-  return state = REQUEST & compute_view.second & !request & !acknowledge_sync.second;
+  return state = REQUEST & compute_seen.second & !request & !acknowledge_sync.second;
 end;
 
 function finish_enabled() : boolean;
@@ -226,6 +227,7 @@ begin
   sync_clear(compute_reset);
   sync_clear(fabric_reset);
   sync_clear(compute_view);
+  sync_clear(compute_seen);
   reset_clk_steps := 0;
   reset_view_steps := 0;
   fabric_reset_steps := 0;
@@ -335,7 +337,7 @@ ruleset strobe : boolean; request_miss : boolean; reset_miss : boolean do
       undefine access_tag;
       undefine access_write;
       acknowledge := false;
-      read_data_tag := NO_TRANSFER;
+      -- read_data has no reset
       strobe_captured := false;
       recall_count := 0;
     else
@@ -398,13 +400,17 @@ end;
 -- Fabric clock edge
 -- ----------------------------------------------------------------------------
 
-ruleset start : 0..2; acknowledge_miss : boolean; reset_miss : boolean; view_miss : boolean do
+ruleset start : 0..2; acknowledge_miss : boolean; reset_miss : boolean; view_miss : boolean;
+        seen_miss : boolean do
   rule "fabric_clk edge"
     clk_since_fabric >= CLK_PER_FABRIC_MIN
     & (start = 0 | (!fabric_in_reset() & fabric_ready()))
     & (!acknowledge_miss | may_miss(acknowledge_sync, acknowledge))
     & (!reset_miss | (fabric_rst_n & may_miss(fabric_reset, true)))
     & (!view_miss | (rst_n & may_miss(compute_view, true)))
+    -- the view falls asynchronously and rises at a fabric_clk edge, so only
+    -- its fall can be missed by the first stage of compute_seen
+    & (!seen_miss | (!compute_view.second & may_miss(compute_seen, false)))
   ==>
   var
     launch     : boolean;
@@ -446,7 +452,7 @@ ruleset start : 0..2; acknowledge_miss : boolean; reset_miss : boolean; view_mis
       end;
 
       -- request flop
-      if !compute_view.second then
+      if !compute_seen.second then
         request := false;
       elsif launch then
         request := true;
@@ -458,7 +464,7 @@ ruleset start : 0..2; acknowledge_miss : boolean; reset_miss : boolean; view_mis
       next_state := state;
       switch state
       case IDLE, DONE, ERROR_SECOND:
-        if start != 0 & !compute_view.second then
+        if start != 0 & !compute_seen.second then
           next_state := ERROR_FIRST;
         elsif start != 0 then
           next_state := CAPTURE;
@@ -466,13 +472,13 @@ ruleset start : 0..2; acknowledge_miss : boolean; reset_miss : boolean; view_mis
           next_state := IDLE;
         end;
       case CAPTURE:
-        if !compute_view.second then
+        if !compute_seen.second then
           next_state := ERROR_FIRST;
         else
           next_state := REQUEST;
         end;
       case REQUEST:
-        if !compute_view.second then
+        if !compute_seen.second then
           next_state := ERROR_FIRST;
         elsif finish then
           next_state := DONE;
@@ -487,9 +493,15 @@ ruleset start : 0..2; acknowledge_miss : boolean; reset_miss : boolean; view_mis
         assert wait_states <= WAIT_LIMIT "transfer exceeds the wait-state limit";
       end;
 
-      -- OKAY response
-      if finish & compute_view.second then
-        assert rst_n & !compute_in_reset() "OKAY while the compute domain is in reset";
+      -- OKAY response. The view of the compute reset reaches the slave's
+      -- decisions through compute_seen, 2 or 3 fabric edges after rst_n
+      -- falls, so an access acknowledged before then ends with OKAY.
+      if finish & compute_seen.second then
+        if !rst_n then
+          assert reset_view_steps <= 3 "OKAY more than 3 fabric edges into a compute reset";
+        else
+          assert !compute_in_reset() "OKAY while the compute domain leaves reset";
+        end;
         assert applied[transfer_tag] = 1 "OKAY for an access that was not applied";
         assert wait_states <= OKAY_WAIT_LIMIT "OKAY exceeds its wait-state limit";
         if !transfer_write then
@@ -522,6 +534,8 @@ ruleset start : 0..2; acknowledge_miss : boolean; reset_miss : boolean; view_mis
     else
       sync_clear(fabric_reset);
     end;
+    -- compute_seen has no reset and samples the view before this edge
+    sync_step(compute_seen, compute_view.second, seen_miss);
     if rst_n then
       sync_step(compute_view, true, view_miss);
     else
