@@ -376,6 +376,7 @@ ci:
 	@rm -rf $(CI)
 	@mkdir -p $(CI)
 	$(call ci_step,model,ci-model)
+	$(call ci_step,reset-view,reset-view reset-view-bad)
 	$(call ci_step,tile-signoff,ci-tile-signoff)
 	$(call ci_step,top-signoff,ci-top-signoff)
 	$(call ci_step,tile-place,tile-place)
@@ -444,6 +445,7 @@ signoff:
 	$(call full_step,top-signoff,full-top-signoff)
 	$(call full_step,scan-flush,scan-flush scan-flush-bad)
 	$(call full_step,four-state,four-state four-state-bad)
+	$(call full_step,reset-view,reset-view reset-view-bad)
 	$(call full_step,final-checks,final-checks final-checks-bad)
 	$(call full_step,floorplan,tile-check check-floorplan-bad top-check-final top-check-bad check-flow-bad check-gds-bad)
 	@passed=$$(grep -c '^PASS' $(FULL)/results.txt || true); \

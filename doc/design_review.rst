@@ -15,7 +15,8 @@ recomputed, and only faults shown by a failing case were kept. Findings R1 to
 R12 come from that review of the plan. Findings S1 to S4 come from the same
 treatment of the phase format and the recall as written in the Pyxis-TR Design
 Specification. A1 is the change of architecture that the S findings led to,
-and it was worked through in the same way.
+and it was worked through in the same way. H1 is a fault of release 1.0.1,
+found in the AHB-Lite slave's RTL after that release and treated the same way.
 
 Bench runs are named by their ``test`` plusarg in the top-level testbench.
 Findings on timing and the floorplan are covered by flow runs, recorded in the
@@ -225,3 +226,18 @@ following table.
        Recall-to-apply grows from 2 to 6 cycles against the limit of 7.
      - ``test=workload`` (``FIGURE recall_cycles`` at every slot change),
        placed timing of the top
+   * - H1
+     - A compute reset that fell about 200 ps before a ``fabric_clk`` edge,
+       while a read of LIVE waited for its acknowledge, reached the bits of
+       the slave's state register through paths of unequal delay, because
+       ``fabric_compute_reset_n`` is cleared asynchronously and was used as
+       data. The state could load 3'b110 and then IDLE, so the read ended
+       with OKAY during the reset.
+     - serious
+     - The slave samples the view through a ``sync_cell`` and takes every
+       decision from its output. The read-data register keeps its value
+       through a compute reset. The first transfer free of reset ERROR moves
+       from the fourth to the sixth ``fabric_clk`` edge, and the ERROR bound
+       from 13 to 14 cycles. The ``rst_n`` minimum stays 10 ns.
+     - ``make reset-view`` and ``reset-view-bad``, ``make model``
+       (handshake), ``test=reset_compute``, run top-r23

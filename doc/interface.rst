@@ -305,10 +305,16 @@ Condition at the address phase                      Response             Effect
 ``hsize`` is not 3'b010 (word)                      ERROR                none
 ``haddr[1:0]`` is not 0                             ERROR                none
 compute domain in reset, as seen on ``fabric_clk``  ERROR                none
-compute domain enters reset during the wait         ERROR                none that outlasts the reset
+compute reset seen on ``fabric_clk`` during the     ERROR                none that outlasts the reset
+wait, before the acknowledge
 otherwise                                           OKAY after wait      access applied once in the compute
                                                     states               domain
 ==================================================  ===================  =====================================
+
+The slave sees the compute reset through a 2-flop synchronizer on
+``fabric_clk``, from the second or third ``fabric_clk`` edge after ``rst_n``
+falls. A transfer whose access was applied and acknowledged before then ends
+with OKAY, and the reset then clears what it wrote.
 
 ERROR is the standard two-cycle response. In its first cycle ``hreadyout`` is
 0 and ``hresp`` is 1, and in its second cycle both are 1. For an OKAY read,
@@ -351,7 +357,9 @@ The data phase therefore ends by edge F + 10, with at most 9 wait states, and
 by edge F + 8, with 6 or 7 wait states, when no strobe intervenes. A transfer
 whose address phase falls in the last cycle of the previous transfer waits up
 to 3 more fabric cycles for the previous acknowledge to return, so no transfer
-has more than 12 wait states. With strobes at the minimum spacing of 8 cycles,
+has more than 12 wait states before OKAY. A transfer that a compute reset cuts
+ends with ERROR after at most 14 cycles with ``hreadyout`` at 0, the first
+cycle of ERROR included. With strobes at the minimum spacing of 8 cycles,
 3 cycles in every 8 remain for accesses, so the bound holds for every legal
 strobe sequence.
 
@@ -388,7 +396,7 @@ Reset               State during and after it                           First re
 ``rst_n``           accumulator 8.0 samples, F = 0, cache all 0,        block or strobe captured at the third
                     schedule slot i = source i, pointer 0, current      or fourth ``clk`` edge, and AHB-Lite
                     source not valid, registers at reset values, east   transfer free of reset ERROR from the
-                    outputs 0, fabric domain running and answering      fourth ``fabric_clk`` edge
+                    outputs 0, fabric domain running and answering      sixth ``fabric_clk`` edge
                     ERROR
 ``fabric_rst_n``    AHB-Lite slave idle with ``hreadyout`` 1 and        transfer taken at the third or fourth
                     ``hresp`` 0, compute domain, traffic, recall and    ``fabric_clk`` edge

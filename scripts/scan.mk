@@ -1,9 +1,9 @@
 # ============================================================================
-# scan.mk  Scan flush and four-state reset simulations
+# scan.mk  Scan flush, four-state reset and reset view checks
 # ============================================================================
 
 .PHONY: scan-flush scan-flush-tile scan-flush-top scan-flush-bad scan-flush-placed
-.PHONY: four-state four-state-bad
+.PHONY: four-state four-state-bad reset-view reset-view-bad
 
 DFT      := build/dft
 DFT_JOBS := 2
@@ -164,3 +164,34 @@ four-state-bad: $(DFT)/cells.v
 	@grep -q '^FAIL four-state pyxis_tr: east_slip is x' $(FOUR_STATE)/bad.run.log \
 	  || { echo "FAIL four-state-bad: east_slip was not reported"; exit 1; }
 	@echo "PASS four-state-bad: the missing phase reset leaves east_slip unknown"
+
+# ============================================================================
+# Reset view
+# ============================================================================
+
+# fabric_compute_reset_n asserts asynchronously with rst_n and resets nothing
+# in the fabric domain. Its fan-out in the elaborated RTL must end at the
+# first stage of a sync_cell, and nowhere else: no other register, clock-gate
+# enable or output port. Sign-off's crossing check does not judge reset-domain
+# crossings, so this one is the project's own.
+RESET_VIEW     := $(DFT)/reset_view
+RESET_VIEW_BAD := $(RESET_VIEW)/bad
+
+reset-view:
+	@mkdir -p $(RESET_VIEW)
+	python3 scripts/reset_view.py --view fabric_compute_reset_n --work $(RESET_VIEW)/good
+
+reset-view-bad:
+	@rm -rf $(RESET_VIEW_BAD)
+	@mkdir -p $(RESET_VIEW_BAD)
+	@cp -r rtl $(RESET_VIEW_BAD)/rtl
+	sed -f tests/cases/reset_view_unsynchronized.sed rtl/pyxis_ahb_slave.sv > $(RESET_VIEW_BAD)/rtl/pyxis_ahb_slave.sv
+	@! cmp -s rtl/pyxis_ahb_slave.sv $(RESET_VIEW_BAD)/rtl/pyxis_ahb_slave.sv \
+	  || { echo "FAIL reset-view-bad: the sed script changed nothing"; exit 1; }
+	@if python3 scripts/reset_view.py --view fabric_compute_reset_n --rtl $(RESET_VIEW_BAD)/rtl \
+	    --work $(RESET_VIEW_BAD)/work > $(RESET_VIEW_BAD)/check.log 2>&1; then \
+	  cat $(RESET_VIEW_BAD)/check.log; echo "FAIL reset-view-bad: the unsynchronized view passed"; exit 1; fi
+	@grep -E '^FAIL' $(RESET_VIEW_BAD)/check.log | head -n 4
+	@grep -q '^FAIL reset-view fabric_compute_reset_n: reaches u_control.u_ahb_slave.state ' $(RESET_VIEW_BAD)/check.log \
+	  || { echo "FAIL reset-view-bad: the state register was not reported"; exit 1; }
+	@echo "PASS reset-view-bad: the unsynchronized view is reported at the state register"

@@ -65,6 +65,14 @@ from   = ["u_control.acknowledge"]
 to     = ["u_control.u_acknowledge_sync.first_stage*"]
 reason = "four-phase acknowledge from the compute domain back to the fabric domain"
 
+# Reset view: u_fabric_compute_reset.second_stage to
+# u_control.u_ahb_slave.u_compute_reset_sync.first_stage. rst_n clears the
+# view asynchronously and it resets nothing in the fabric domain, so the
+# AHB-Lite slave takes it through this sync_cell before any decision. Both
+# ends are on fabric_clk and the crossing search does not follow a reset
+# through an asynchronous clear, so an entry here matches no crossing and
+# fails. make reset-view checks that the view reaches only this first stage.
+
 [[crossing]]
 scheme = "qualified"
 from   = ["u_control.request_address*", "u_control.request_write*", "u_control.request_data*"]
