@@ -155,9 +155,9 @@ reset one edge after ``rst_n`` is first sampled high.
 
 A block driven on the west port in cycle c - 1 is captured at edge *c* and
 presented on the east port at edge c + 6, whatever the traffic, the slot
-strobes and the register accesses. A block is valid when ``west_valid`` is 1
-and ``LANE_EN`` is 1. Invalid blocks may be driven at any time and leave as
-blocks with ``east_valid`` at 0.
+strobes and the register accesses. A block driven in cycle c - 1 is valid
+when ``west_valid`` and ``LANE_EN`` are both 1 in that cycle. Invalid blocks
+may be driven at any time and leave as blocks with ``east_valid`` at 0.
 
 5.2 Slip Codes
 --------------
@@ -202,9 +202,10 @@ The recall window covers cycles s to s + 4. A register access can be applied
 again from cycle s + 5, so it lands after the write-back.
 
 The first block of the slot is block s + 4, the block driven on the west port
-4 cycles after the strobe. Every accepted strobe produces exactly one block with
-``east_slot_start``, including a strobe whose incoming source equals the
-outgoing one. Whether the slot start loads the recalled entry or continues, and
+4 cycles after the strobe. Every accepted strobe whose block s + 4 is valid
+produces exactly one block with ``east_slot_start``, including a strobe whose
+incoming source equals the outgoing one. When block s + 4 is not valid, no
+block carries it. Whether the slot start loads the recalled entry or continues, and
 whether a write-back is made, is given in section 6.2 of the specification.
 The first accepted strobe with ``slot_frame`` after a compute reset loads the
 entry of the source in schedule slot 0 and makes no write-back.
