@@ -481,8 +481,9 @@ one that the stated order gives, and no other.
    * - AHB-Lite transfer while the compute domain is in reset
      - ERROR, and nothing is applied.
    * - Compute reset while a transfer waits for its acknowledge
-     - The transfer ends with ERROR. Whether or not the access was applied,
-       the compute domain leaves reset in its reset state.
+     - The transfer ends with ERROR, or with OKAY when the access was applied
+       and its acknowledge reached the slave before the reset (section 7.1).
+       Either way the compute domain leaves reset in its reset state.
    * - AHB-Lite transfer while the fabric domain is in reset
      - Not taken, OKAY without wait states, no effect.
    * - Fabric reset in any cycle of a write handshake
