@@ -306,16 +306,15 @@ Condition at the address phase                      Response             Effect
 ``hsize`` is not 3'b010 (word)                      ERROR                none
 ``haddr[1:0]`` is not 0                             ERROR                none
 compute domain in reset, as seen on ``fabric_clk``  ERROR                none
-compute reset seen on ``fabric_clk`` during the     ERROR                none that outlasts the reset
-wait, before the acknowledge
+compute reset before the access is acknowledged     ERROR                none that outlasts the reset
 otherwise                                           OKAY after wait      access applied once in the compute
                                                     states               domain
 ==================================================  ===================  =====================================
 
 The slave sees the compute reset through a 2-flop synchronizer on
 ``fabric_clk``, from the second or third ``fabric_clk`` edge after ``rst_n``
-falls. A transfer whose access was applied and acknowledged before then ends
-with OKAY, and the reset then clears what it wrote.
+falls. A transfer whose access was applied and acknowledged before the reset
+can still end with OKAY in that time, and the reset then clears what it wrote.
 
 ERROR is the standard two-cycle response. In its first cycle ``hreadyout`` is
 0 and ``hresp`` is 1, and in its second cycle both are 1. For an OKAY read,
@@ -481,9 +480,9 @@ one that the stated order gives, and no other.
    * - AHB-Lite transfer while the compute domain is in reset
      - ERROR, and nothing is applied.
    * - Compute reset while a transfer waits for its acknowledge
-     - The transfer ends with ERROR, or with OKAY when the access was applied
-       and its acknowledge reached the slave before the reset (section 7.1).
-       Either way the compute domain leaves reset in its reset state.
+     - The transfer ends with ERROR. A transfer whose acknowledge was raised
+       before the reset can still end with OKAY (section 7.1). Either way the
+       compute domain leaves reset in its reset state.
    * - AHB-Lite transfer while the fabric domain is in reset
      - Not taken, OKAY without wait states, no effect.
    * - Fabric reset in any cycle of a write handshake
