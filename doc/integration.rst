@@ -265,20 +265,20 @@ Both clocks shift at 100 MHz with ``scan_en`` held at 1.
 =====================
 
 The framer and the switch controller rely on the figures in the following
-table. They are properties of the RTL, which the testbench measures.
+table. They are properties of the RTL. The testbench measures them, and the
+handshake model also checks the two AHB-Lite bounds.
 
-====================================  =========  ================================
-Figure                                Value      Defined in
-====================================  =========  ================================
-West-to-east latency, constant        6 cycles   Interface Definition, 5.1
-Recall-to-apply after a slot strobe   6 cycles   Interface Definition, 5.3
-First block of a slot at the east     edge       Interface Definition, 5.3
-port                                  s + 10
-Strobe spacing                        8 cycles   Interface Definition, 5.3
-                                      at least
-AHB-Lite wait states                  12 at      Interface Definition, 7.2
-                                      most
-====================================  =========  ================================
+======================================================================  =========================  =========================
+Figure                                                                  Value                      Defined in
+======================================================================  =========================  =========================
+West-to-east latency, constant                                          6 cycles                   Interface Definition, 5.1
+Recall-to-apply after a slot strobe                                     6 cycles                   Interface Definition, 5.3
+First block of a slot at the east port                                  edge s + 10                Interface Definition, 5.3
+Strobe spacing                                                          at least 8 cycles          Interface Definition, 5.3
+AHB-Lite wait states before OKAY                                        at most 12                 Interface Definition, 7.2
+AHB-Lite cycles with ``hreadyout`` at 0 before a compute reset's ERROR  at most 14                 Interface Definition, 7.2
+First transfer free of reset ERROR after ``rst_n`` rises                sixth ``fabric_clk`` edge  Interface Definition, 8.2
+======================================================================  =========================  =========================
 
 8. Hand-off Files
 =================
