@@ -149,9 +149,9 @@ module pyxis_tr_tb;
              model.slips[0], model.slips[1], model.slips[2], model.slips[3], model.strobe_errors,
              model.errors_used, model.freq_at_high, model.freq_at_low, model.step_at_high,
              model.step_at_low, model.longest_elapsed);
-    $display("SUMMARY transfers applied=%0d dropped=%0d uncertain=%0d (landed %0d) error_responses=%0d",
+    $display("SUMMARY transfers applied=%0d dropped=%0d uncertain=%0d (landed %0d) error_responses=%0d okay_after_fall=%0d",
              outcome_count[OUTCOME_APPLIED], outcome_count[OUTCOME_DROPPED],
-             outcome_count[OUTCOME_UNCERTAIN], cut_writes_landed, error_responses);
+             outcome_count[OUTCOME_UNCERTAIN], cut_writes_landed, error_responses, okay_after_fall);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -260,6 +260,26 @@ module pyxis_tr_tb;
     return 1'b0;
   endfunction
 
+  // Index of the last rising fabric_clk edge at or before a time
+  function automatic longint fabric_edge_index(real time_ns);
+    longint time_ps;
+    longint index;
+    time_ps = longint'(time_ns * 1000.0);
+    index   = (time_ps - fabric_origin_ps) / FABRIC_PERIOD_PS + 1;
+    while (fabric_rise_ps(index) > time_ps)
+      index--;
+    return index;
+  endfunction
+
+  // Rising fabric_clk edges after one time, up to and including another
+  function automatic int fabric_edges_between(real start_ns, real end_ns);
+    return int'(fabric_edge_index(end_ns) - fabric_edge_index(start_ns));
+  endfunction
+
+  function automatic real fabric_edge_after(real time_ns, int count);
+    return real'(fabric_rise_ps(fabric_edge_index(time_ns) + count)) / 1000.0;
+  endfunction
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -288,13 +308,35 @@ module pyxis_tr_tb;
     return 1'b1;
   endfunction
 
+  // Safe start nearest to a planned time, searched in 13 ps steps both ways
+  function automatic real reset_start_near(real target, bit compute, real compute_ns,
+                                           bit fabric, real fabric_ns);
+    real candidate;
+    for (int step = 0; step < 12; step++)
+      for (int side = 0; side < 2; side++) begin
+        candidate = side == 0 ? target - 0.013 * step : target + 0.013 * step;
+        if (candidate > $realtime && reset_time_safe(candidate, compute, compute_ns, fabric, fabric_ns))
+          return candidate;
+      end
+    return -1.0;
+  endfunction
+
   task automatic pulse_reset(input bit compute, input real compute_ns,
-                             input bit fabric, input real fabric_ns);
+                             input bit fabric, input real fabric_ns,
+                             input real fall_near = 0.0);
     real start;
     real first_release;
-    start = $realtime + 0.011;
-    while (!reset_time_safe(start, compute, compute_ns, fabric, fabric_ns))
-      start += 0.013;
+    start = -1.0;
+    if (fall_near > 0.0) begin
+      start = reset_start_near(fall_near, compute, compute_ns, fabric, fabric_ns);
+      if (start < 0.0)
+        fail($sformatf("no reset start clear of the clock edges near %0.3f ns", fall_near));
+    end
+    if (start < 0.0) begin
+      start = $realtime + 0.011;
+      while (!reset_time_safe(start, compute, compute_ns, fabric, fabric_ns))
+        start += 0.013;
+    end
     #(start - $realtime);
 
     // start, not $realtime: Verilator 5.046 puts $realtime in whole
@@ -596,7 +638,8 @@ module pyxis_tr_tb;
   endfunction
 
   // Read data candidates: the register value in every compute cycle in which
-  // a waiting read could have been applied
+  // a waiting read could have been applied. None is taken once rst_n is low,
+  // because an access applied after the fall is never acknowledged.
   bit           read_watch        = 1'b0;
   logic [11:0]  read_watch_address = '0;
   real          read_watch_time   = 0.0;
@@ -631,7 +674,7 @@ module pyxis_tr_tb;
           pin_armed  = 1'b0;
         end
 
-    if (read_watch && last_rise_time > read_watch_time && !model.in_recall_window()) begin
+    if (read_watch && rst_n && last_rise_time > read_watch_time && !model.in_recall_window()) begin
       value = model.read(read_watch_address);
       if (read_candidates.size() == 0 || read_candidates[$] != value)
         read_candidates.push_back(value);
@@ -742,6 +785,16 @@ module pyxis_tr_tb;
   // which the model checks allow 12 because they use a wider clock ratio.
   localparam int WAIT_LIMIT = 10;
 
+  // Bounds for every transfer, including one taken while the acknowledge of
+  // the one before is returning. An ERROR counts its first cycle, in which
+  // hreadyout is also 0.
+  localparam int OKAY_WAIT_LIMIT  = 12;
+  localparam int ERROR_WAIT_LIMIT = 14;
+
+  // Address edge of the transfer being driven, for resets placed against it
+  event address_driven;
+  real  address_edge_time = 0.0;
+
   bit bus_busy        = 1'b0;
   bit strobe_at_address = 1'b0;
   bit strobe_at_address_frame = 1'b0;
@@ -776,6 +829,8 @@ module pyxis_tr_tb;
     bus_busy               = 1'b1;
     result.address_time    = fabric_next_rise;
     result.counter_address = model.counter;
+    address_edge_time      = fabric_next_rise;
+    -> address_driven;
     if (strobe_at_address) begin
       strobe_plan.push_back('{spacing: 1, frame: strobe_at_address_frame, ignore_hold: 1'b1,
                               after_time: fabric_next_rise});
@@ -855,28 +910,56 @@ module pyxis_tr_tb;
     return size == 3'b010 && address[1:0] == 2'b00;
   endfunction
 
+  // Names for messages, as functions because Verilator pads a choice
+  // between two string literals to the longer one
+  function automatic string response_name(bit error);
+    if (error)
+      return "ERROR";
+    return "OKAY";
+  endfunction
+
+  function automatic string access_name(bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  // View of the compute reset in the AHB-Lite slave: it falls at the second
+  // or third fabric_clk edge after rst_n falls, and rises at the fourth or
+  // fifth after rst_n rises (reset_sync, then sync_cell). A decision at an
+  // edge uses the view from before it.
+  localparam int VIEW_FALL_EARLY = 2;
+  localparam int VIEW_FALL_LATE  = 3;
+  localparam int VIEW_RISE_EARLY = 4;
+  localparam int VIEW_RISE_LATE  = 5;
+
+  int okay_after_fall = 0;
+
   // Classify a transfer against the reset intervals logged so far
   task automatic judge_transfer(input bit write, input logic [11:0] address,
                                 input logic [31:0] data, input logic [2:0] size,
                                 input transfer_t t, input bit check_read,
-                                input bit model_write, output int outcome);
+                                input bit model_write, output int outcome,
+                                output bit cleared);
     real shadow;
     bit  fabric_at_address;
     bit  fabric_during;
     bit  fabric_shadow;
-    bit  compute_at_address;
-    bit  compute_during;
+    bit  compute_known;
+    real compute_fall;
+    real compute_rise;
+    bit  compute_cut;
+    bit  compute_held;
     bit  compute_shadow;
-    bit  compute_late;
-    bit  found;
+    int  address_edge;
+    int  done_edge;
+    int  release_edge;
+    int  error_first;
+    int  error_last;
     shadow = 3.0 * FABRIC_PERIOD_NS + 0.1;
-    fabric_at_address  = 1'b0;
-    fabric_during      = 1'b0;
-    fabric_shadow      = 1'b0;
-    compute_at_address = 1'b0;
-    compute_during     = 1'b0;
-    compute_shadow     = 1'b0;
-    compute_late       = 1'b0;
+    fabric_at_address = 1'b0;
+    fabric_during     = 1'b0;
+    fabric_shadow     = 1'b0;
     foreach (fabric_resets[i]) begin
       if (fabric_resets[i].fall < t.address_time && fabric_resets[i].rise > t.address_time)
         fabric_at_address = 1'b1;
@@ -885,21 +968,48 @@ module pyxis_tr_tb;
       if (fabric_resets[i].rise <= t.address_time && t.address_time < fabric_resets[i].rise + shadow)
         fabric_shadow = 1'b1;
     end
-    foreach (compute_resets[i]) begin
-      if (compute_resets[i].fall < t.address_time && compute_resets[i].rise > t.address_time)
-        compute_at_address = 1'b1;
-      if (compute_resets[i].fall > t.address_time && compute_resets[i].fall < t.done_time) begin
-        compute_during = 1'b1;
-        if (compute_resets[i].fall > t.done_time - 2.0 * FABRIC_PERIOD_NS - 0.1)
-          compute_late = 1'b1;
+
+    // Latest compute reset that fell before the transfer ended, in fabric
+    // edges from its fall and its rise
+    compute_known = 1'b0;
+    compute_fall  = 0.0;
+    compute_rise  = 0.0;
+    foreach (compute_resets[i])
+      if (compute_resets[i].fall < t.done_time) begin
+        compute_known = 1'b1;
+        compute_fall  = compute_resets[i].fall;
+        compute_rise  = compute_resets[i].rise;
       end
-      if (compute_resets[i].rise <= t.address_time && t.address_time < compute_resets[i].rise + shadow)
-        compute_shadow = 1'b1;
+    compute_cut    = 1'b0;
+    compute_held   = 1'b0;
+    compute_shadow = 1'b0;
+    address_edge   = 0;
+    done_edge      = 0;
+    if (compute_known) begin
+      done_edge = fabric_edges_between(compute_fall, t.done_time);
+      if (compute_fall > t.address_time) begin
+        compute_cut = 1'b1;
+      end else begin
+        address_edge = fabric_edges_between(compute_fall, t.address_time);
+        release_edge = compute_rise < t.address_time
+                       ? fabric_edges_between(compute_rise, t.address_time) : 0;
+        if (release_edge <= VIEW_RISE_EARLY)
+          compute_held = 1'b1;
+        else if (release_edge <= VIEW_RISE_LATE)
+          compute_shadow = 1'b1;
+      end
     end
 
     outcome = OUTCOME_DROPPED;
+    cleared = 1'b0;
     if (t.error)
       error_responses++;
+    if (t.error && t.waits > ERROR_WAIT_LIMIT)
+      fail($sformatf("transfer to 0x%03h: ERROR after %0d cycles with hreadyout 0, at most %0d allowed",
+                     address, t.waits, ERROR_WAIT_LIMIT));
+    if (!t.error && t.waits > OKAY_WAIT_LIMIT)
+      fail($sformatf("transfer to 0x%03h: OKAY after %0d wait states, at most %0d allowed",
+                     address, t.waits, OKAY_WAIT_LIMIT));
     if (fabric_at_address) begin
       if (t.error || t.waits != 0)
         fail($sformatf("transfer to 0x%03h in fabric reset was not a zero-wait OKAY", address));
@@ -907,40 +1017,60 @@ module pyxis_tr_tb;
       outcome = (t.waits == 0 && !t.error) ? OUTCOME_DROPPED : OUTCOME_UNCERTAIN;
     end else if (fabric_shadow && t.waits == 0 && !t.error) begin
       outcome = OUTCOME_DROPPED;
-    end else if (compute_at_address) begin
-      if (!t.error)
-        fail($sformatf("transfer to 0x%03h during compute reset not answered with ERROR", address));
-    end else if (compute_during) begin
-      if (!t.error && !compute_late)
-        fail($sformatf("transfer to 0x%03h met a compute reset and was not answered with ERROR", address));
-    end else if (compute_shadow && t.error) begin
-      outcome = OUTCOME_DROPPED;
+    end else if (!legal_size(address, size)) begin
+      if (!t.error || t.waits != 1)
+        fail($sformatf("transfer to 0x%03h size %0d: %s after %0d cycles, expected ERROR at once",
+                       address, size, response_name(t.error), t.waits));
+    end else if (t.error && (compute_cut || compute_held || compute_shadow)) begin
+
+      // The first ERROR cycle follows the edge at which the slave's view
+      // falls, or the address edge if that is later
+      error_first = address_edge > VIEW_FALL_EARLY + 1 ? address_edge : VIEW_FALL_EARLY + 1;
+      error_last  = address_edge > VIEW_FALL_LATE + 1 ? address_edge : VIEW_FALL_LATE + 1;
+      if (done_edge - 2 < error_first || done_edge - 2 > error_last)
+        fail($sformatf("transfer to 0x%03h: first ERROR cycle at fabric edge %0d after rst_n fell, expected %0d to %0d",
+                       address, done_edge - 2, error_first, error_last));
+    end else if (compute_held) begin
+      fail($sformatf("transfer to 0x%03h taken %0d fabric edges after rst_n fell was not answered with ERROR",
+                     address, address_edge));
+    end else if (compute_cut && done_edge > VIEW_FALL_LATE + 1) begin
+      fail($sformatf("transfer to 0x%03h met a compute reset and ended with OKAY at fabric edge %0d after rst_n fell, at most %0d allowed",
+                     address, done_edge, VIEW_FALL_LATE + 1));
+    end else if (compute_cut) begin
+
+      // Applied and acknowledged before the slave saw the reset, which then
+      // cleared whatever it wrote
+      outcome = OUTCOME_APPLIED;
+      cleared = 1'b1;
+      okay_after_fall++;
+      if (!write && check_read)
+        check_read_data(address, t.rdata);
     end else begin
-      found = 1'b0;
-      if (t.error != !legal_size(address, size))
-        fail($sformatf("transfer to 0x%03h size %0d: response %s, expected %s", address, size,
-                       t.error ? "ERROR" : "OKAY", legal_size(address, size) ? "OKAY" : "ERROR"));
-      else if (!t.error && t.waits == 0)
+      if (t.error)
+        fail($sformatf("transfer to 0x%03h size %0d: response ERROR, expected OKAY", address, size));
+      else if (t.waits == 0)
         fail($sformatf("transfer to 0x%03h completed with no wait state, so it was not taken", address));
-      else if (!t.error) begin
+      else begin
         outcome = OUTCOME_APPLIED;
         if (write && model_write)
           model.write(address, data);
         if (!write && address == ADDRESS_STATUS && t.rdata[1] != t.rdata[2])
           fail($sformatf("STATUS 0x%08h: FRAME_LOCKED and CURRENT_VALID differ", t.rdata));
-        if (!write && check_read) begin
-          foreach (read_candidates[i])
-            if (read_candidates[i] == t.rdata)
-              found = 1'b1;
-          if (!found)
-            fail($sformatf("read of 0x%03h returned 0x%08h, expected %s", address, t.rdata,
-                           read_candidates.size() > 0 ? $sformatf("0x%08h", read_candidates[$])
-                                                      : "no compute cycle"));
-        end
+        if (!write && check_read)
+          check_read_data(address, t.rdata);
       end
     end
     outcome_count[outcome]++;
   endtask
+
+  function automatic void check_read_data(logic [11:0] address, logic [31:0] rdata);
+    foreach (read_candidates[i])
+      if (read_candidates[i] == rdata)
+        return;
+    fail($sformatf("read of 0x%03h returned 0x%08h, expected %s", address, rdata,
+                   read_candidates.size() > 0 ? $sformatf("0x%08h", read_candidates[$])
+                                              : "no compute cycle"));
+  endfunction
 
   // ==========================================================================
   // Transfer executor
@@ -1012,6 +1142,7 @@ module pyxis_tr_tb;
     request_t  request;
     transfer_t t;
     int        outcome;
+    bit        cleared;
     int        step;
     int        source;
     bit        done;
@@ -1047,7 +1178,8 @@ module pyxis_tr_tb;
           default:    address = step == 0 ? request.address : stamp_address(source);
         endcase
         ahb_transfer(write, address, data, size, step == 0 && request.back_to_back, t);
-        judge_transfer(write, address, data, size, t, check, !(request.pinned && step == 0), outcome);
+        judge_transfer(write, address, data, size, t, check, !(request.pinned && step == 0), outcome,
+                       cleared);
         if (request.pinned && step == 0 && outcome != OUTCOME_APPLIED)
           fail($sformatf("access to 0x%03h pinned to a strobe was not applied", address));
         if (step == 0) begin
@@ -1063,7 +1195,7 @@ module pyxis_tr_tb;
           fail($sformatf("read of 0x%03h for a stamp or a cut write was not taken", address));
         case (request.kind)
           KIND_ENTRY:
-            if (step == 0 && outcome == OUTCOME_APPLIED)
+            if (step == 0 && outcome == OUTCOME_APPLIED && !cleared)
               done = 1'b0;
             else if (step == 1)
               check_stamp(source, t.rdata, completed_transfer.counter_address,
@@ -1438,6 +1570,13 @@ module pyxis_tr_tb;
     logic [11:0] address;
     int load;
     int source;
+    int okay_reads;
+    int error_reads;
+    int release_edges [4] = '{1, 4, 5, 6};
+    string lead_names [3] = '{"from idle", "after an OKAY", "after an ERROR"};
+    string side_names [2] = '{"before", "after"};
+    real planned;
+    int taken_edge;
     start_with_reset();
     frame_length = 8;
     for (int slot = 0; slot < 8; slot++)
@@ -1536,6 +1675,101 @@ module pyxis_tr_tb;
       read(ADDRESS_STATUS);
       cycles(10);
     end
+
+    // LIVE read waiting for its acknowledge, with rst_n falling 0.2 ns before
+    // each fabric edge of the wait. Each read follows a recall with a nonzero
+    // frequency, so that LIVE changes in every cycle of the wait.
+    okay_reads = okay_after_fall;
+    error_reads = 0;
+    for (int k = 1; k <= 8; k++) begin
+      switch_slot = 0;
+      write_entry(0, random_range(0, 1023),
+                  k % 2 == 0 ? random_range(900, 3000) : random_range(-3000, -900));
+      queue_slot(1);
+      wait_strobes();
+      cycles(8);
+      strobe_hold++;
+      fork
+        reg_read(ADDRESS_LIVE, value);
+        begin
+          @(address_driven);
+          pulse_reset(1'b1, 10.0, 1'b0, 0.0, fabric_edge_after(address_edge_time, k) - 0.2);
+        end
+      join
+      strobe_hold--;
+      if (completed_transfer.error)
+        error_reads++;
+      repeat (6) @(negedge fabric_clk);
+    end
+    expect_count("LIVE reads ending OKAY after rst_n fell", okay_after_fall - okay_reads, 1);
+    expect_count("LIVE reads cut with ERROR", error_reads, 1);
+
+    // Transfers taken at the fabric edge next to the fall of rst_n, from
+    // idle and back to back after an OKAY and after an ERROR, with the fall
+    // 0.2 ns before and after that edge
+    for (int side = 0; side < 2; side++)
+      for (int lead = 0; lead < 3; lead++)
+        for (int kind = 0; kind < 2; kind++) begin
+          fork
+            begin
+              if (lead == 1)
+                reg_read(ADDRESS_STATUS, value);
+              else if (lead == 2)
+                reg_read(ADDRESS_STATUS + 12'h2, value);
+              if (kind == 0) begin
+                reg_write(schedule_address(29), 32'(3 * side + lead + 1), t, outcome, 3'b010,
+                          lead > 0);
+              end else begin
+                reg_read(ADDRESS_LIVE, value, 1'b1, 3'b010, lead > 0);
+                t = completed_transfer;
+              end
+            end
+            begin
+              repeat (lead > 0 ? 2 : 1) @(address_driven);
+              pulse_reset(1'b1, 10.0, 1'b0, 0.0, address_edge_time + (side == 0 ? -0.2 : 0.2));
+            end
+          join
+          if (!t.error)
+            fail($sformatf("%s taken %s, with rst_n falling just %s its address edge, ended with OKAY",
+                           access_name(kind == 0), lead_names[lead], side_names[side]));
+          repeat (6) @(negedge fabric_clk);
+        end
+    read(schedule_address(29));
+
+    // Access at a chosen fabric edge after rst_n rises: ERROR up to the
+    // fourth edge, either at the fifth, OKAY from the sixth
+    foreach (release_edges[i])
+      for (int kind = 0; kind < 2; kind++) begin
+        fork
+          pulse_reset(1'b1, 10.0, 1'b0, 0.0);
+          begin
+            wait (rst_n === 1'b0);
+            planned = fabric_edge_after($realtime + 10.0, release_edges[i]);
+            #(planned - FABRIC_PERIOD_NS + 0.1 - $realtime);
+            if (kind == 0) begin
+              reg_write(schedule_address(30), 32'(release_edges[i]), t, outcome);
+            end else begin
+              reg_read(ADDRESS_LIVE, value);
+              t = completed_transfer;
+            end
+          end
+        join
+        taken_edge = fabric_edges_between(compute_resets[$].rise, t.address_time);
+        if (taken_edge != release_edges[i])
+          fail($sformatf("access planned for fabric edge %0d after rst_n rose was taken at edge %0d",
+                         release_edges[i], taken_edge));
+        else if (taken_edge <= VIEW_RISE_EARLY && !t.error)
+          fail($sformatf("%s at fabric edge %0d after rst_n rose ended with OKAY",
+                         access_name(kind == 0), taken_edge));
+        else if (taken_edge > VIEW_RISE_LATE && t.error)
+          fail($sformatf("%s at fabric edge %0d after rst_n rose ended with ERROR",
+                         access_name(kind == 0), taken_edge));
+        else if (taken_edge > VIEW_RISE_EARLY)
+          $display("%s at fabric edge %0d after rst_n rose: %s", access_name(kind == 0),
+                   taken_edge, response_name(t.error));
+        repeat (6) @(negedge fabric_clk);
+        read(schedule_address(30));
+      end
 
     // Reset in slot 16 of a 20-slot frame. Slots 17 to 19 follow without
     // slot_frame and recall nothing, then slot 0 realigns the pointer.
