@@ -301,7 +301,7 @@ Every taken transfer is answered in one of the ways listed in the following
 table.
 
 ==================================================  ===================  =====================================
-Condition at the address phase                      Response             Effect
+Condition                                           Response             Effect
 ==================================================  ===================  =====================================
 ``hsize`` is not 3'b010 (word)                      ERROR                none
 ``haddr[1:0]`` is not 0                             ERROR                none
