@@ -78,6 +78,7 @@ section_ClockTree := Clock tree
 section_GlobalRoute := Global route
 section_DetailRoute := Detailed route
 section_ECO       := ECO
+section_ClockECO  := Clock ECO
 section_Finish    := Finish
 
 # $(call settings_upto,SECTION_KEY)

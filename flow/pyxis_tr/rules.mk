@@ -78,6 +78,8 @@ ECO_VT_INPUTS     := $(TOP_TILE) flow/pyxis_tr/eco_vt.tcl flow/pyxis_tr/eco_vt_a
 $(TOP_STAMPS)/12_eco_route.md5 $(TOP_STAMPS)/14_eco_route.md5:   $(ECO_BUFFER_INPUTS)
 $(TOP_STAMPS)/12_eco_buffer.md5 $(TOP_STAMPS)/14_eco_buffer.md5: $(ECO_ROUTE_INPUTS)
 $(TOP_STAMPS)/13_eco_vt.md5 $(TOP_STAMPS)/15_eco_vt.md5:         $(ECO_VT_INPUTS)
+$(TOP_STAMPS)/16_eco_clock.md5:  $(TOP_TILE) flow/pyxis_tr/eco_clock.tcl flow/pyxis_tr/eco_vt_apply.tcl flow/pyxis_tr/eco_session.tcl \
+                                flow/pyxis_tr/clock_split.tcl $(TOP_SESSION) $(TOP_SDC) $(TOP)/settings/ClockECO.tcl
 $(TOP_STAMPS)/final.md5:        flow/pyxis_tr/finish.tcl $(TOP_SESSION) $(TOP)/settings/Finish.tcl
 $(TOP_STAMPS)/stream.md5:       flow/gds.py $(TOP)/tile/pyxis_tile.lef $(TILE)/final.gds
 $(TOP_STAMPS)/views.md5:        $(TOP_TILE) flow/pyxis_tr/views.tcl $(TOP_SESSION) $(TOP_SDC) constraints/pyxis_tr/views.sdc \
@@ -160,8 +162,15 @@ endef
 $(eval $(call eco_round,11_eco_vt,12_eco_route,12_eco_buffer,13_eco_vt,,1))
 $(eval $(call eco_round,13_eco_vt,14_eco_route,14_eco_buffer,15_eco_vt,2,2))
 
-# The finish reads the last threshold-voltage ECO, which keeps every wire.
-TOP_FINISH_INPUT := 15_eco_vt
+# Faster drivers for the leaves still near the clock-pin slew limit, which
+# keep every wire
+$(TOP)/16_eco_clock.odb: $(TOP)/15_eco_vt.odb $(TOP_STAMPS)/16_eco_clock.md5
+	$(call run_openroad,pyxis_tr,16_eco_clock,flow/pyxis_tr/eco_clock.tcl,ECO_CLOCK_INPUT=15_eco_vt)
+	$(call no_unmatched,pyxis_tr,16_eco_clock)
+	$(call run_openroad,pyxis_tr,16_eco_clock_apply,flow/pyxis_tr/eco_vt_apply.tcl,ECO_VT_INPUT=15_eco_vt ECO_VT_TAG=eco_clock ECO_VT_OUTPUT=16_eco_clock)
+
+# The finish reads the clock ECO's swaps, which keep every wire.
+TOP_FINISH_INPUT := 16_eco_clock
 
 $(TOP)/final.odb: $(TOP)/$(TOP_FINISH_INPUT).odb $(TOP_STAMPS)/final.md5
 	$(call run_openroad,pyxis_tr,final,flow/pyxis_tr/finish.tcl,FINISH_INPUT=$(TOP_FINISH_INPUT))

@@ -332,6 +332,14 @@ set eco_hold_cells {
 set eco_route_end_iteration 30
 
 # ============================================================================
+# Clock ECO
+# ============================================================================
+
+# A leaf whose routed clock pin reads above the 60 ps limit less this margin
+# (ps, at TT) gets its driver's faster threshold voltage (eco_clock.tcl)
+set eco_clock_margin 1.0
+
+# ============================================================================
 # Finish
 # ============================================================================
 
