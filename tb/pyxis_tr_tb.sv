@@ -1577,6 +1577,8 @@ module pyxis_tr_tb;
     string side_names [2] = '{"before", "after"};
     real planned;
     int taken_edge;
+    real fall_leads [3] = '{3.0, 3.75, 4.5};
+    int capture_errors [2] = '{0, 0};
     start_with_reset();
     frame_length = 8;
     for (int slot = 0; slot < 8; slot++)
@@ -1734,6 +1736,39 @@ module pyxis_tr_tb;
                            access_name(kind == 0), lead_names[lead], side_names[side]));
           repeat (6) @(negedge fabric_clk);
         end
+
+    // Transfers taken at the fabric edge at which the slave's view of the
+    // compute reset falls, with rst_n falling 1.2 to 1.8 fabric periods
+    // before the address edge. An ERROR after 2 cycles with hreadyout 0
+    // shows that the view fell while the transfer was in its capture cycle.
+    foreach (fall_leads[i])
+      for (int kind = 0; kind < 2; kind++) begin
+        planned = next_address_edge() + FABRIC_PERIOD_NS;
+        fork
+          begin
+            @(negedge fabric_clk);
+            if (kind == 0) begin
+              reg_write(schedule_address(29), 32'(i + 7), t, outcome);
+            end else begin
+              reg_read(ADDRESS_LIVE, value);
+              t = completed_transfer;
+            end
+          end
+          pulse_reset(1'b1, 10.0, 1'b0, 0.0, planned - fall_leads[i]);
+        join
+        taken_edge = fabric_edges_between(compute_resets[$].fall, t.address_time);
+        if (taken_edge != VIEW_FALL_EARLY)
+          fail($sformatf("%s planned for fabric edge %0d after rst_n fell was taken at edge %0d",
+                         access_name(kind == 0), VIEW_FALL_EARLY, taken_edge));
+        else if (!t.error)
+          fail($sformatf("%s taken %0.2f ns after rst_n fell ended with OKAY",
+                         access_name(kind == 0), fall_leads[i]));
+        else if (t.waits == 2)
+          capture_errors[kind]++;
+        repeat (6) @(negedge fabric_clk);
+      end
+    expect_count("writes ending with ERROR after the capture cycle", capture_errors[0], 1);
+    expect_count("reads ending with ERROR after the capture cycle", capture_errors[1], 1);
     read(schedule_address(29));
 
     // Access at a chosen fabric edge after rst_n rises: ERROR up to the
