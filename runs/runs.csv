@@ -87,3 +87,13 @@ flat-r21,125a0a9,pyxis_tr,flat timing on the sign-off netlists of top-r21 and ti
 tile-r5-so3,125a0a9,pyxis_tile,make signoff from an empty build folder (run top-r22): final DEF equal to tile-r5's; SIGNOFF PASS,22.2,0.0,14.7,0,0,1455.1,-,-,-
 top-r22-groute,125a0a9,pyxis_tr,make signoff from an empty build folder: global route DEF and guides equal to top-r21's (1578 s),12.5,0.0,-11.3,0,-,-,-,-,-
 top-r22-so1,125a0a9,pyxis_tr,make signoff from an empty build folder: final DEF and GDS equal to top-r21's; SIGNOFF PASS; every own check passes,2.5,0.0,6.3,0,0,6913.4,49447,0.8,61.2
+top-r23-groute,f573a1e,pyxis_tr,global route 0 overflow after the last electrical repair's new route of every net (1305 s),-15.5,-15.5,-3.1,0,-,-,-,-,-
+top-r23-route,f573a1e,pyxis_tr,detailed route 0 violations after 9 passes (2583 s; 14 threads),-,-,-,0,0,-,-,-,-
+top-r23-eco,f573a1e,pyxis_tr,threshold-voltage ECO on the extracted route (13 swaps; hold left at -1.0 ps),8.5,0.0,-1.0,0,0,-,-,-,-
+top-r23-eco-route,f573a1e,pyxis_tr,buffer ECO round 1 (14 buffers and 3 hold delay cells) routed along the kept guides (0 violations after 8 passes; 2190 s; 14 threads); round 2 lists nothing,8.3,0.0,5.9,0,0,-,-,-,-
+top-r23-so0,bb83c9e,pyxis_tr,sign-off of the 15_eco_vt layout with --record: clocks fail (one pin 60.175 ps at TT against 60 ps); every other check passes,8.3,0.0,5.9,0,0,6840.9,49108,-,61.1
+top-r23-clock,bb83c9e,pyxis_tr,clock ECO 16_eco_clock: two leaf drivers LVT to SLVT; worst clock pin 60.2 to 59.0 ps at TT on the flow's extraction,8.3,0.0,5.9,0,0,-,-,-,-
+top-r23-so1,bb83c9e,pyxis_tr,sign-off of the final layout with --record (figures written to runs/signoff.csv); 29 checks pass,8.3,0.0,5.9,0,0,6840.9,49108,-,61.1
+tile-r5-so4,bb83c9e,pyxis_tile,make signoff in run top-r23: final DEF equal to tile-r5's; SIGNOFF PASS,22.2,0.0,14.7,0,0,1455.1,-,-,-
+top-r23-so2,bb83c9e,pyxis_tr,make signoff in run top-r23: SIGNOFF PASS (30 checks; record 21 of 21),8.3,0.0,5.9,0,0,6840.9,49108,-,61.1
+top-r23-bench,914cd35,pyxis_tr,signoff run --only bench coverage mutants gatesim on the top-r23 build with the bench of 914cd35: lines 458 of 458 and branches 190 of 190; mutants 30 of 30 and 18 of 20 in control,-,-,-,-,-,-,-,-,-

@@ -20,17 +20,17 @@ pyxis_tr,bench_latency_cycles,6
 pyxis_tr,bench_latency_spread_cycles,0
 pyxis_tr,bench_recall_cycles,6
 pyxis_tr,bench_samples_per_cycle,32
-pyxis_tr,cell_area_um2,6913.41
+pyxis_tr,cell_area_um2,6840.89
 pyxis_tr,core_area_um2,83032.8
 pyxis_tr,die_area_um2,84341.9
 pyxis_tr,excepted_endpoints,308
 pyxis_tr,exceptions,10
-pyxis_tr,hold_slack_ns,0.006331
+pyxis_tr,hold_slack_ns,0.005853
 pyxis_tr,latency_spread_between_runs,0
 pyxis_tr,max_delays_ns,13.441
 pyxis_tr,period_ns,0.941
-pyxis_tr,power_mw,136.418
-pyxis_tr,setup_slack_ns,0.002532
-pyxis_tr,synth_cells,33585
-pyxis_tr,timed_endpoints,34062
-pyxis_tr,wire_length_um,816935
+pyxis_tr,power_mw,136.399
+pyxis_tr,setup_slack_ns,0.00827
+pyxis_tr,synth_cells,33579
+pyxis_tr,timed_endpoints,34069
+pyxis_tr,wire_length_um,817695

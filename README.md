@@ -14,32 +14,32 @@ phase cache at the slot strobe. It is built as 16 copies of one hardened tile
 `pyxis_tile` around a spine, timing loop, phase cache and AHB-Lite registers in
 the top `pyxis_tr`.
 
-![Routed top, run top-r21 (rebuilt equal in run top-r22)](runs/pyxis_tr_final.png)
+![Routed top, run top-r23](runs/pyxis_tr_final.png)
 
-Version: release 1.0.1, tag `v1.0.1` (runs/release-1.0.1.rst). Its layouts
-are those of release 1.0 (tag `v1.0`, runs/release-1.0.rst), rebuilt equal;
-it corrects the flat timing check (runs/flat-timing.rst). Its build inputs
-are those of commit 125a0a9, on which the last `make signoff` ran. The
-commits after it change documents and records, and the comments and
-messages of the flat timing check (9183aef), which was run again with its
-bad cases on that run's build and passed with the same figures.
+Version: release 1.1, tag `v1.1` (runs/release-1.1.rst). Against release
+1.0.1 it changes the AHB-Lite slave, which now takes the compute reset's
+view on `fabric_clk` through a synchronizer before any decision, and the
+read-data register, which keeps its value through a compute reset
+(commit f573a1e, runs/top-r23.rst). The tile is unchanged and was rebuilt
+equal. The top was laid out again (run top-r23), with a new last ECO
+stage that gives a leaf driver near the clock-pin slew limit a faster
+threshold voltage (commit bb83c9e).
 
-The tile `pyxis_tile` (run tile-r5) and the top `pyxis_tr` (run top-r22)
-each give **SIGNOFF PASS** in one `make signoff` of a fresh clone of commit
-125a0a9 into an empty build folder, and every own check in that run passes:
-8 passed, 0 failed (runs/top-r22.rst and runs/signoff-clean.txt). The run
-rebuilt the tile's and the top's final layouts equal to those of runs
-tile-r5 and top-r21 (final DEF and GDS). The top's sign-off reads setup
-+2.5 ps at SS, hold +6.3 ps at FF, no pin over a slew or capacitance
-limit, port-register skew 21.7 ps at SS, clock-pin slew 45.4 ps at TT and
-a static drop of 1.19% on VDD. The tile's reads setup +22.2 ps and hold
-+14.7 ps. Flat timing across the hierarchy reads the top's +2.5 ps of
-setup at SS and +6.3 ps of hold at FF. `signoff run --release` passes at
-both levels (runs/release-1.0.1.rst). signoff/pending is empty.
+The tile `pyxis_tile` (run tile-r5) and the top `pyxis_tr` (run top-r23)
+each give **SIGNOFF PASS** in one `make signoff` at commit bb83c9e, and
+every own check in that run passes: 9 passed, 0 failed (runs/top-r23.rst
+and runs/signoff-clean.txt). The top's sign-off reads setup +8.3 ps at
+SS, hold +5.9 ps at FF, no pin over a slew or capacitance limit,
+port-register skew 19.3 ps at SS, clock-pin slew 59.0 ps at TT and a
+static drop of 1.19% on VDD. The tile's reads setup +22.2 ps and hold
++14.7 ps. Flat timing across the hierarchy reads +12.7 ps of setup at SS,
+where the top's sign-off, which times the tiles by their Liberty views,
+reads +8.3 ps, and +5.9 ps of hold at FF. `signoff run --release` passes at
+both levels (runs/release-1.1.rst). signoff/pending is empty.
 
-The RTL is frozen at commit f0dabfd. Its last change, the carry-save error
-sums, came from run top-r8. The routed tile is shown in
-runs/pyxis_tile_final.png, the placed top in runs/pyxis_tr_placed.png.
+The RTL's last change is commit f573a1e (the reset view above). The
+routed tile is shown in runs/pyxis_tile_final.png, the placed top in
+runs/pyxis_tr_placed.png.
 
 ## Targets and results
 
@@ -54,39 +54,39 @@ named layout.
 | West-to-east latency | at most 15 cycles, constant | 6, spread 0 in every run | bench, all 12 runs, 1332e36 |
 | Recall-to-apply | at most 7 cycles | 6 | bench, 1332e36 |
 | Bit-exact against the model | every output bit | 0 mismatches | bench `test=trace`, 1332e36 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | tile-r5-so3 in run top-r22, 125a0a9 |
-| Tile setup at SS, signed off | slack at least 0 | +22.2 ps | tile-r5-so3 |
-| Tile hold at FF, signed off | slack at least 0 | +14.7 ps | tile-r5-so3 |
-| Tile port-register skew | 30 ps | 13.6 ps at SS | tile-r5-so3 |
-| Tile clock-pin slew at TT | 60 ps | 18.4 ps | tile-r5-so3 |
-| Tile IR drop | 1.5% (tile share of 3%) | VDD 0.22%, VSS 0.20% | tile-r5-so3 |
-| Tile utilization | 58% | 58.9% (final, fill apart) | tile-r5-so3 |
-| Tile DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | tile-r5-so3 |
-| Tile repeatability | equal results from equal inputs | final DEF equal in three builds (md5 3c9119e6) | tile-r5, runs top-r21 and top-r22 (runs/tile-repeat.rst) |
-| Top repeatability | equal results from equal inputs | synthesis netlist, placement and tree checkpoints, global route DEF and guides, final DEF and GDS equal in two builds (final DEF md5 e97c05c4) | top-r21, top-r22 (runs/top-r22.rst) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | top-r22-so1, 125a0a9 |
-| Top setup at SS | slack at least 0 | +2.5 ps (west_xi[104] to its port register) | top-r22-so1 |
-| Top hold at FF | slack at least 0 | +6.3 ps, func and shift | top-r22-so1 |
-| Top port-register skew | 30 ps | 21.7, 19.2 and 17.4 ps at SS, TT and FF (limit 47.05 ps in sign-off) | top-r22-so1 |
-| Top clock-pin slew at TT | 60 ps | 45.4 ps, 0 of 7,096 pins over | top-r22-so1 |
-| Top IR drop | 1.5% (top share of 3%) | VDD 1.19%, VSS 1.16% | top-r22-so1 |
-| Top electrical limits | slew 320 ps, tile inputs 45 ps, tile outputs 5 fF, a buffer at every port | 0 pins over at every corner; worst tile input 44.8 ps, worst tile output 4.81 fF at FF; every port buffered | top-r22-so1 |
-| Top routing, DRC, LVS | no open, short or class beyond a stock block's | pass | top-r22-so1 |
-| Top global route | no overflow | 0 on every layer | top-r22 (equal to top-r21) |
-| Top detailed route | no violation | 0 after 10 passes (53 min), and 0 after 8 passes of the buffer ECO's route (41 min), 14 threads | top-r22 (equal to top-r21) |
-| Power at TT on the workload | reported | 136.4 mW | top-r22-so1 |
-| Flat timing across the hierarchy | slack at least 0 | setup +2.5 ps at SS (func), budget reference pins equal sign-off's; into the tiles +16.1 ps and out of them +44.6 ps at SS; hold +6.3 ps at FF in func and shift | `make flat-timing` in run top-r22 |
-| SLVT share | at most 28% of cells | 0.8% (1,740 of 220,967 cells, top and 16 tiles) | `make slvt-share` in run top-r22 |
-| Channels between tiles | at most 10 um | 8.208 um | top-r22 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | tile-r5-so4 in run top-r23, bb83c9e |
+| Tile setup at SS, signed off | slack at least 0 | +22.2 ps | tile-r5-so4 |
+| Tile hold at FF, signed off | slack at least 0 | +14.7 ps | tile-r5-so4 |
+| Tile port-register skew | 30 ps | 13.6 ps at SS | tile-r5-so4 |
+| Tile clock-pin slew at TT | 60 ps | 18.4 ps | tile-r5-so4 |
+| Tile IR drop | 1.5% (tile share of 3%) | VDD 0.22%, VSS 0.20% | tile-r5-so4 |
+| Tile utilization | 58% | 58.9% (final, fill apart) | tile-r5-so4 |
+| Tile DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | tile-r5-so4 |
+| Tile repeatability | equal results from equal inputs | final DEF equal in four builds (md5 3c9119e6) | tile-r5, runs top-r21, top-r22 and top-r23 (runs/tile-repeat.rst) |
+| Top repeatability | equal results from equal inputs | release 1.0.1's layout: synthesis netlist to final DEF and GDS equal in two builds (runs/top-r22.rst); the top-r23 layout was built once | top-r21, top-r22 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | top-r23-so2, bb83c9e |
+| Top setup at SS | slack at least 0 | +8.3 ps (segment 1's window register into tile 7) | top-r23-so2 |
+| Top hold at FF | slack at least 0 | +5.9 ps, func and shift (a phase-cache scan path) | top-r23-so2 |
+| Top port-register skew | 30 ps | 19.3, 15.0 and 12.4 ps at SS, TT and FF (limit 47.05 ps in sign-off) | top-r23-so2 |
+| Top clock-pin slew at TT | 60 ps | 59.0 ps, 0 of 7,098 pins over | top-r23-so2 |
+| Top IR drop | 1.5% (top share of 3%) | VDD 1.19%, VSS 1.16% | top-r23-so2 |
+| Top electrical limits | slew 320 ps, tile inputs 45 ps, tile outputs 5 fF, a buffer at every port | 0 pins over at every corner; worst tile input 43.8 ps at SS, worst tile output 4.61 fF at FF; every port buffered | top-r23-so2 |
+| Top routing, DRC, LVS | no open, short or class beyond a stock block's | pass | top-r23-so2 |
+| Top global route | no overflow | 0 on every layer | top-r23 |
+| Top detailed route | no violation | 0 after 9 passes (43 min), and 0 after 8 passes of the buffer ECO's route (36 min), 14 threads | top-r23 |
+| Power at TT on the workload | reported | 136.4 mW | top-r23-so2 |
+| Flat timing across the hierarchy | slack at least 0 | setup +12.7 ps at SS (func), budget reference pins equal sign-off's; into the tiles +20.3 ps and out of them +51.2 ps at SS; hold +5.9 ps at FF in func and shift | `make flat-timing` in run top-r23 |
+| SLVT share | at most 28% of cells | 1.0% (2,226 of 220,628 cells, top and 16 tiles) | `make slvt-share` in run top-r23 |
+| Channels between tiles | at most 10 um | 8.208 um | top-r23 |
 | Tile cells | about 10,700 (specification section 1) | 10,720 placed | tile-r5 |
-| Top cells, own logic | 20,000 planned (cap 40,000) | 31,220 buffers and ties aside (sign-off size) | top-r22-so1 |
-| Whole design | about 220,500 cells (specification section 1) | 220,967 cells, top and 16 tiles | `make slvt-share` in run top-r22 |
-| Die outline | 394.416 x 213.84 um (specification 9.1) | 84,342 um2, goal met at both levels | top-r22-so1, tile-r5-so3 |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 100% (460 lines, 191 branches) | tile-r5-so3, top-r22-so1 |
-| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 18, top 30 and 18 | tile-r5-so3, top-r22-so1 |
-| Scan flush | every chain | tile 1 chain of 560 flops; top 20 chains, 16,050 flops with the tiles', longest 1,150; all pass | `make scan-flush` in run top-r22 |
-| Top scan chains | near 1,000 flops, at most 1,200 | 20 chains, longest 1,150, 0 broken | floorplan check of the final top-r22 layout |
-| Four-state reset | no control output unknown | pass | `make four-state` in run top-r22 |
+| Top cells, own logic | 20,000 planned (cap 40,000) | 31,216 buffers and ties aside (sign-off size) | top-r23-so2 |
+| Whole design | about 220,500 cells (specification section 1) | 220,628 cells, top and 16 tiles | `make slvt-share` in run top-r23 |
+| Die outline | 394.416 x 213.84 um (specification 9.1) | 84,342 um2, goal met at both levels | top-r23-so2, tile-r5-so4 |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 100% (458 lines, 190 branches) | tile-r5-so4, top-r23-bench at 914cd35 |
+| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 18, top 30 and 18 | tile-r5-so4, top-r23-bench at 914cd35 |
+| Scan flush | every chain | tile 1 chain of 560 flops; top 20 chains, 16,052 flops with the tiles', longest 1,150; all pass | `make scan-flush` in run top-r23 |
+| Top scan chains | near 1,000 flops, at most 1,200 | 20 chains, longest 1,150, 0 broken | floorplan check of the final top-r23 layout |
+| Four-state reset | no control output unknown | pass | `make four-state` in run top-r23 |
 
 The tile is far below its planned size because its coefficient ROM stores Booth
 selects, so no array multiplier is built (runs/tile-taps.rst). Nothing was
@@ -127,14 +127,24 @@ The following items are open or were found on the way:
   makes them on the routed checkpoint.
 - Detailed routing of the top takes about 50 minutes on 14 threads and
   25 GB, so it cannot run beside a second route.
-- The route stage ends at -11.3 ps of hold at FF on a phase-cache scan
-  path: its last electrical repair is followed by a new global route of
-  every net and no hold repair (runs/top-r22.rst, section 4). The first
-  buffer-ECO round mends it with a delay cell; the route stage itself was
-  not changed.
-- The release's margins are small in places: setup +2.5 ps at SS on a
-  west input, a tile input at 44.8 ps against its 45 ps slew limit, and
-  a tile output at 4.81 fF against 5 fF (sign-off run top-r22-so1).
+- The route stage's last electrical repair is followed by a new global
+  route of every net and no repair (runs/top-r22.rst, section 4). In
+  top-r23 its estimate ended at -15.5 ps of setup (scan_in[3] into tile 3)
+  and -3.1 ps of hold, while extraction of the detailed route read +8.5 ps
+  and -8.9 ps; the ECO stages mend the rest. The route stage itself was not
+  changed.
+- The release's margins are small in places: clock-pin slew 59.0 ps
+  against 60 ps at TT, after the clock ECO swapped two leaf drivers to
+  SLVT, the last step there is; hold +5.9 ps at FF; a tile input at 43.8
+  ps against its 45 ps slew limit (sign-off run top-r23-so2). The tree's
+  leaf split ended at 54.1 ps at SS against its 42 ps target after three
+  rounds, and its cause was not read (runs/top-r23.rst, section 5).
+- The crossing of the compute reset's view into the AHB-Lite slave's
+  synchronizer is not judged by sign-off: an entry for it matches no
+  crossing, because the crossing search does not follow `rst_n` through
+  the asynchronous clear of a `reset_sync`. The configuration names it in
+  a comment, and `make reset-view` checks that the view reaches only the
+  synchronizer's first stage (runs/top-r23.rst, section 2).
 - Both clean builds were made on this machine; a build on another machine
   was not made.
 - The buffer ECO's checkpoints are named by what the next stage does:
@@ -169,7 +179,7 @@ The following items are open or were found on the way:
 ## Using the repository
 
 The project's test command is `.ci/run`, which runs `make ci`: the model's own
-checks, `signoff run --only lock,design,bench,mutants,coverage` at both levels,
+checks, the reset view check with its failing case, `signoff run --only lock,design,bench,mutants,coverage` at both levels,
 the tile's flow through placement with its failing cases, `signoff run --early`
 on the placed tile and on the synthesized top (with the placed tile's views),
 and the floorplan and scan check of the placed tile. It ends with a line
@@ -181,6 +191,7 @@ and the floorplan and scan check of the placed tile. It ends with a line
 | `make top` | the top from synthesis to GDS and views, reading the routed tile's views |
 | `make signoff` | both levels to GDS, the `signoff` command at both levels, and the project's own checks with their failing cases |
 | `make scan-flush four-state` | scan flush of every chain on the final netlists, four-state reset simulation |
+| `make reset-view` | the compute reset's view on `fabric_clk` reaches only a synchronizer's first stage in the elaborated RTL; `make reset-view-bad` shows it failing on the unsynchronized slave |
 | `make final-checks` | flat timing across the hierarchy, SLVT share, final utilization and channels |
 | `make handoff` | the hand-off folder build/handoff from the final databases of both levels (GDS, LEF, netlists with and without supply pins, Liberty, SPEF, stand-alone SDC and timing at SS, TT and FF, manifest; `HANDOFF_RUN` names the run), then `make handoff-check`, which reads it back in fresh OpenROAD sessions; `make handoff-check-bad` shows that check failing |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
