@@ -138,6 +138,9 @@ following table.
        reads the same; flat timing, with the port budgets counted from the
        top's registers as in sign-off (runs/flat-timing.rst), gives +10.3
        ps of hold out of the tiles at FF and +2.5 ps of setup at SS.
+       Sign-off run top-r23-so2 of release 1.1, on the layout made again
+       for H1, reads 19.3, 15.0 and 12.4 ps and hold +5.9 ps at FF; flat
+       timing gives +10.3 ps of hold out of the tiles at FF.
    * - R9
      - A slot change back to the same source raised no ``east_slot_start``.
      - minor
@@ -174,10 +177,12 @@ following table.
        registers into segment 0's, so the phase crossed the whole die on
        the window stage. With the copies kept, setup at SS met at placement
        (+0.05 ps, run top-r10, die 394.4 um wide). On the routed top of
-       the release (sign-off runs top-r21-so1 and top-r22-so1) setup at SS
-       is +2.5 ps, with the worst path at a west input (west_xi[104] to its
-       port register); the trip stages' own paths were not listed one by
-       one.
+       release 1.0.1 (sign-off runs top-r21-so1 and top-r22-so1) setup at
+       SS is +2.5 ps, with the worst path at a west input (west_xi[104] to
+       its port register). On that of release 1.1 (sign-off run
+       top-r23-so2) it is +8.3 ps, with the worst path on the window stage
+       (segment 1's window register to tile 7's window input). The trip
+       stages' own paths were not listed one by one.
    * - S1
      - After a compute reset in slot 16 and a frame shorter than 32 slots, the
        strobe with ``slot_frame`` loaded the prefetched entry of slot 16's

@@ -2,7 +2,7 @@
 .. integration.rst  Pyxis-TR placement, supplies and hand-off views
 .. ============================================================================
 
-.. |run| replace:: top-r21
+.. |run| replace:: top-r23
 
 =============================
 Pyxis-TR Integration Notes
@@ -157,13 +157,13 @@ from the tile's Liberty view of tile-r5 (145.3 to 179.7 ps at SS).
 ==========================  ===============  ===============  ===============
 Registers                   SS               TT               FF
 ==========================  ===============  ===============  ===============
-``clk``, all in the top     471.8 / 55.8     358.1 / 50.2     294.8 / 48.8
-``clk``, west port          476.6 / 25.0     362.0 / 20.0     298.4 / 17.9
-``clk``, east port          468.2 / 21.6     354.9 / 18.5     291.8 / 17.2
-``clk``, slot port          472.4 / 0.0      357.7 / 0.4      293.5 / 0.7
-``clk``, tile registers     484.2 / 18.1     368.2 / 15.3     303.5 / 13.5
-``fabric_clk``, all         75.4 / 11.6      55.2 / 11.8      44.7 / 12.6
-``fabric_clk``, AHB-Lite    77.3 / 11.6      57.3 / 11.8      47.0 / 12.6
+``clk``, all in the top     445.7 / 62.1     338.5 / 62.6     278.7 / 64.5
+``clk``, west port          442.6 / 24.0     336.1 / 21.1     276.6 / 19.9
+``clk``, east port          440.7 / 30.1     334.8 / 25.1     276.0 / 23.1
+``clk``, slot port          454.4 / 0.1      344.5 / 0.1      283.2 / 0.1
+``clk``, tile registers     452.7 / 9.8      344.2 / 7.8      283.7 / 6.6
+``fabric_clk``, all         73.6 / 13.5      54.4 / 13.9      44.6 / 14.8
+``fabric_clk``, AHB-Lite    75.5 / 7.6       56.4 / 7.6       46.8 / 8.0
 inputs
 ==========================  ===============  ===============  ===============
 
@@ -222,12 +222,12 @@ the following table, late and early, in ps.
 ==============  ===============  ===============  ===============
 Clock           SS               TT               FF
 ==============  ===============  ===============  ===============
-``clk``         502.37 / 441.17  381.37 / 334.81  314.05 / 275.55
-``fabric_clk``  84.13 / 68.39    61.41 / 50.66    49.59 / 41.33
+``clk``         475.99 / 415.46  362.36 / 314.65  297.75 / 259.70
+``fabric_clk``  80.94 / 65.66    59.39 / 48.90    48.44 / 40.38
 ==============  ===============  ===============  ===============
 
-For example, the west inputs at SS carry a max input delay of 420 + 502.37 =
-922.37 ps and a min input delay of 441.17 ps against the edge of ``clk`` at
+For example, the west inputs at SS carry a max input delay of 420 + 475.99 =
+895.99 ps and a min input delay of 415.46 ps against the edge of ``clk`` at
 the pin.
 
 5.3 Slack at the Ports
@@ -239,16 +239,16 @@ in the following table in ps. Setup is reported at SS and hold at FF.
 ====================  ========  ========
 Ports                 Setup     Hold
 ====================  ========  ========
-``west_*``            2.5       21.8
-``east_*``            247.0     44.5
-``slot_*``            258.1     53.1
-AHB-Lite inputs       824.4     18.8
-AHB-Lite outputs      864.4     48.7
-``scan_in``           42.5      21.1
-``scan_out``          66.3      44.0
+``west_*``            110.1     17.2
+``east_*``            233.8     43.5
+``slot_*``            344.2     19.4
+AHB-Lite inputs       892.1     9.0
+AHB-Lite outputs      1004.0    44.9
+``scan_in``           34.7      12.8
+``scan_out``          84.6      50.7
 ====================  ========  ========
 
-The whole block has a setup WNS of 2.5 ps at SS and a hold WNS of 6.3 ps at
+The whole block has a setup WNS of 8.3 ps at SS and a hold WNS of 5.9 ps at
 FF in ``func`` mode, with no failing endpoint in either mode at any corner.
 
 6. Scan
@@ -257,7 +257,7 @@ FF in ``func`` mode, with no failing endpoint in either mode at any corner.
 The top has 20 scan chains (``SCAN_CHAINS``). Chains 0 to 18 shift on
 ``clk`` and carry the tiles' chains within them. Chain 19 shifts on
 ``fabric_clk``. No chain mixes clocks. The floorplan checks of the layouts
-of |run| and tile-r5 find 7,106 scan flops and tiles on the top's chains,
+of |run| and tile-r5 find 7,108 scan flops and tiles on the top's chains,
 1,150 flops in the longest chain, and one chain of 560 flops in the tile.
 Both clocks shift at 100 MHz with ``scan_en`` held at 1.
 
